@@ -233,12 +233,14 @@ track-use-top: $(B)/sunfish_trk/grt.def
 # the tile first, then the project's own checks. Every step runs, and the target
 # fails at the end if any of them failed.
 SIGNOFF_OUT := build/signoff-layout
+SIGNOFF_CORES := 12
+SIGNOFF_FLAGS ?=
 signoff:
 	@failed=0; \
 	$(MAKE) gds-tile abstract-tile || exit 1; \
-	signoff run signoff/trk_tile.toml --out $(SIGNOFF_OUT)/trk_tile || failed=1; \
+	signoff run signoff/trk_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/trk_tile || failed=1; \
 	$(MAKE) gds-top lef-top netlist-top spef-top sdc-top track-use-top || exit 1; \
-	signoff run signoff/sunfish_trk.toml --out $(SIGNOFF_OUT)/sunfish_trk || failed=1; \
+	signoff run signoff/sunfish_trk.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sunfish_trk || failed=1; \
 	$(MAKE) own-checks || failed=1; \
 	exit $$failed
 

@@ -109,7 +109,7 @@ First review
        registers within 0.1 ns.
      - ``make own-flat``: flat hold at the fast corner with OCV on all 560
        tile-to-tile nets of the routed levels (+0.334 ns), and
-       ``make own-models``: the tile's models within 13 ps of flat.
+       ``make own-models``: the tile's models within 13 ps of flat (run R14).
    * - R11
      - A registered ``meas_ready`` lost or repeated words.
      - high
@@ -123,8 +123,9 @@ First review
      - medium
      - The SRAM clock offset is sized from the worst input hold at the real
        slew, read paths use 5.6 ns, and the bit masks are tied.
-     - Sign-off timing of the routed top (run R10): setup and hold on every
-       SRAM pin at every corner, with the SRAM clock offset of run R09.
+     - Sign-off timing of the routed top (runs R10 and R14): setup and hold
+       on every SRAM pin at every corner, with the SRAM clock offset of run
+       R09.
    * - R13
      - Margins were too narrow for the chains beside the tiles.
      - medium

@@ -40,6 +40,10 @@ whole area, so the chip's grid connects to it from TopMetal2. The block takes
 1.5% of static IR drop a rail, and the chip's grid must keep its own share
 to 1.5%.
 
+The GDS of both levels holds filler cells but no metal or active fill. The
+block's DRC was run without the density rules, so the chip's fill must bring
+every layer within them over the block's area, the tiles included.
+
 Timing budgets
 --------------
 

@@ -30,3 +30,5 @@ R10,sunfish_trk,1,bd4a659,signoff,0.017,0.000,0.074,0,18,5081120,30979,all timin
 R11,both,1,9bac1ec,function,,,,,,,,"bench, coverage, mutants, gatesim, power and IR at the tile with --only; bench and mutants at the top"
 R12,trk_tile,1,bd4a659,signoff,0.353,0.000,0.045,0,0,383983,14422,SIGNOFF PASS on the bench of 9bac1ec
 R13,sunfish_trk,1,bd4a659,signoff,0.017,0.000,0.074,0,0,5081120,30979,SIGNOFF FAIL on stale pending rows and the levels report path only; DRC clean with latch-up rules
+R14,trk_tile,1,bd4a659,signoff,0.353,0.000,0.045,0,0,383983,14422,make signoff: SIGNOFF PASS; layout of R10
+R14,sunfish_trk,1,bd4a659,signoff,0.017,0.000,0.074,0,0,5081120,30979,make signoff: SIGNOFF PASS after the tile in the same folder; IR 0.60% and 252.2 mW with the tiles counted

@@ -8,7 +8,7 @@ sunfish_trk,exceptions,16
 sunfish_trk,hold_slack_ns,0.073777
 sunfish_trk,max_delays_ns,67.352
 sunfish_trk,period_ns,7.352
-sunfish_trk,power_mw,35.6195
+sunfish_trk,power_mw,252.222
 sunfish_trk,setup_slack_ns,0.016894
 sunfish_trk,synth_cells,20391
 sunfish_trk,timed_endpoints,26770
