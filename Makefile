@@ -68,7 +68,7 @@ $(B)/$(1)/synth.v: $(B)/$(1)/synth.stamp
 	@grep -h "FLOW-040" $(B)/$(1)/synth.log
 
 $(B)/$(1)/floorplan.stamp: $(B)/$(1)/synth.v FORCE
-	$$(call stamp,$(B)/$(1)/synth.v flow/run_floorplan.tcl $$(FLOW_LIB) $$(wildcard flow/$(1)/*.tcl) constraints/$(1).func.sdc $$(MACRO_LEFS_$(1)))
+	$$(call stamp,$(B)/$(1)/synth.v flow/run_floorplan.tcl $$(FLOW_LIB) $$(wildcard $$(addprefix flow/$(1)/,setup.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl)) constraints/$(1).func.sdc $$(MACRO_LEFS_$(1)))
 
 $(B)/$(1)/floorplan.def: $(B)/$(1)/floorplan.stamp
 	$$(call pnr_env,$(1)) $$(call run_pnr,flow/run_floorplan.tcl,$(B)/$(1)/floorplan.log)
@@ -81,7 +81,7 @@ $(B)/$(1)/place.def: $(B)/$(1)/place.stamp
 	@cat $(B)/$(1)/place.figures.tcl
 
 $(B)/$(1)/cts.stamp: $(B)/$(1)/place.def FORCE
-	$$(call stamp,$(B)/$(1)/place.def flow/run_cts.tcl $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/cts.tcl)
+	$$(call stamp,$(B)/$(1)/place.def flow/run_cts.tcl $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/cts.tcl $$(wildcard flow/$(1)/sram_clock.tcl))
 
 $(B)/$(1)/cts.def: $(B)/$(1)/cts.stamp
 	$$(call pnr_env,$(1)) $$(call run_pnr,flow/run_cts.tcl,$(B)/$(1)/cts.log)
@@ -102,7 +102,7 @@ $(B)/$(1)/route.def: $(B)/$(1)/route.stamp
 	@cat $(B)/$(1)/route.figures.tcl
 
 $(B)/$(1)/route_eco.stamp: $(B)/$(1)/route.def FORCE
-	$$(call stamp,$(B)/$(1)/route.def flow/run_route_eco.tcl $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route_eco.tcl)
+	$$(call stamp,$(B)/$(1)/route.def flow/run_route_eco.tcl $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route_eco.tcl $$(MACRO_SLOW_LIBS_$(1)) $$(MACRO_FAST_LIBS_$(1)))
 
 $(B)/$(1)/route_eco.def: $(B)/$(1)/route_eco.stamp
 	$$(call pnr_env,$(1)) $$(call run_pnr,flow/run_route_eco.tcl,$(B)/$(1)/route_eco.log)
@@ -153,9 +153,13 @@ $(eval $(call final_rules,sunfish_trk))
 corner_name_slow := slow_1p08V_125C
 corner_name_typ := typ_1p20V_25C
 corner_name_fast := fast_1p32V_m40C
+# Sign-off's RC at each corner: the nominal extraction's capacitance times this
+corner_cap_slow := 1.12
+corner_cap_typ := 1
+corner_cap_fast := 0.88
 $(TILE_VIEWS)/trk_tile_%.lib: $(B)/trk_tile/final.def flow/run_abstract.tcl constraints/trk_tile.func.sdc
 	@mkdir -p $(@D)
-	$(call pnr_env,trk_tile) FLOW_VIEWS=$(TILE_VIEWS) FLOW_VIEW=lib FLOW_CORNER=$* FLOW_CORNER_LIBS=$(call cell_lib,$(corner_name_$*)) \
+	$(call pnr_env,trk_tile) FLOW_VIEWS=$(TILE_VIEWS) FLOW_VIEW=lib FLOW_CORNER=$* FLOW_CORNER_CAP_FACTOR=$(corner_cap_$*) FLOW_CORNER_LIBS=$(call cell_lib,$(corner_name_$*)) \
 		$(call run_pnr,flow/run_abstract.tcl,$(TILE_VIEWS)/lib_$*.log)
 
 synth-tile: $(B)/trk_tile/synth.v

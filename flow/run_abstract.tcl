@@ -26,6 +26,24 @@ proc write_lef_view {} {
     file delete $file.new
 }
 
+# The kit's extraction rules are nominal. Each corner is timed with the RC that
+# sign-off gives it, the nominal capacitance times a factor (1.12 for max RC at
+# slow, 0.88 for min RC at fast), so the view is read again with that unit.
+proc read_corner_parasitics {spef factor} {
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^\*C_UNIT\s+([0-9.eE+-]+)\s+(PF|FF)\s*$} $text line value unit]} {
+        error "no capacitance unit in $spef"
+    }
+    set scaled [format "*C_UNIT %.6g %s" [expr {$value * $factor}] $unit]
+    set channel [open $spef.corner w]
+    puts -nonewline $channel [string map [list $line $scaled] $text]
+    close $channel
+    read_spef $spef.corner
+    puts "parasitics of $spef with the capacitance times $factor"
+}
+
 # The timing view comes from the SDC without the port driver, which the model
 # would otherwise count into every arc
 proc write_lib_view {corner} {
@@ -44,6 +62,7 @@ proc write_lib_view {corner} {
     set_propagated_clock [all_clocks]
     source $::platform/setRC.tcl
     extract_routed views_$corner
+    read_corner_parasitics $::out/views_$corner.spef $::env(FLOW_CORNER_CAP_FACTOR)
     write_timing_model -library_name ${::level}_$corner -cell_name $::level $::views/${::level}_$corner.lib
 }
 

@@ -8,8 +8,13 @@ OWN_CHECKS := scan reset flat models targets
 
 # Netlist and parasitics of each level, from the routed hand-off files once the
 # flow has written them, else from the clock tree database with estimated
-# parasitics. Copies keep one run consistent while the flow goes on.
+# parasitics. Copies keep one run consistent while the flow goes on. The
+# extraction is nominal; each corner gets its copy with the capacitance of
+# sign-off's RC at that corner: max at slow, nominal at typical, min at fast.
 INPUTS := $(CHECKS)/inputs
+spef_factor_slow := 1.12
+spef_factor_typ := 1
+spef_factor_fast := 0.88
 define own_inputs
 	@if [ -f $(B)/$(1)/final.v ] && [ -f $(B)/$(1)/final.spef ]; then \
 		cp $(B)/$(1)/final.v $(INPUTS)/$(1).v && cp $(B)/$(1)/final.spef $(INPUTS)/$(1).spef && \
@@ -19,6 +24,12 @@ define own_inputs
 			$(call run_pnr,scripts/write_parasitics.tcl,$(INPUTS)/$(1).log) && \
 		echo "$(1): clock tree database of $$(date -r $(B)/$(1)/cts.odb '+%F %H:%M'), parasitics estimated from the placement" > $(INPUTS)/$(1).source; \
 	fi
+	@for corner in slow typ fast; do \
+		case $$corner in slow) factor=$(spef_factor_slow);; typ) factor=$(spef_factor_typ);; fast) factor=$(spef_factor_fast);; esac; \
+		$(PYTHON) scripts/corner_spef.py $(INPUTS)/$(1).spef $(INPUTS)/$(1).$$corner.spef $$factor > /dev/null || exit 1; \
+	done
+	@echo "$$(cat $(INPUTS)/$(1).source), capacitance times $(spef_factor_slow) at slow and $(spef_factor_fast) at fast" > $(INPUTS)/$(1).source.new
+	@mv $(INPUTS)/$(1).source.new $(INPUTS)/$(1).source
 	@cat $(INPUTS)/$(1).source
 endef
 
@@ -67,7 +78,7 @@ check_srams_fast := fast_1p32V_m55C
 corner_libs = $(call cell_lib,$(check_cells_$(1))) $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_$(check_srams_$(1)).lib)
 block_timing = @mkdir -p $(3) && CHECK_VIEW=$(1) CHECK_LIBS="$(call corner_libs,$(2)) $(if $(filter model,$(1)),$(TILE_VIEWS)/trk_tile_$(2).lib)" \
 	CHECK_NETLISTS="$(if $(filter flat,$(1)),$(INPUTS)/trk_tile.v) $(INPUTS)/sunfish_trk.v" \
-	CHECK_TILE_SPEF=$(INPUTS)/trk_tile.spef CHECK_TOP_SPEF=$(INPUTS)/sunfish_trk.spef \
+	CHECK_TILE_SPEF=$(INPUTS)/trk_tile.$(2).spef CHECK_TOP_SPEF=$(INPUTS)/sunfish_trk.$(2).spef \
 	CHECK_NETS=$(INPUTS)/boundary.tsv CHECK_OUT=$(3)/$(1)_$(2) CHECK_EXTRA=$(4) CHECK_CRPR=$(if $(5),$(5),1) \
 	$(call run_pnr,scripts/block_timing.tcl,$(3)/$(1)_$(2).log)
 timing_source = --source "$$(cat $(INPUTS)/*.source | tr '\n' ';' | sed 's/;$$//; s/;/, /')"
@@ -117,7 +128,7 @@ own-selftest-models: $(COMPARE)/flat_slow.boundary.tsv
 
 # Figures of each level's newest database, and of the tile's placement
 newest_stage = $$(if [ -f $(B)/$(1)/final.v ] && [ -f $(B)/$(1)/final.spef ]; then echo final; else echo cts; fi)
-level_targets = @mkdir -p $(TARGETS) && $(call pnr_env,$(1)) CHECK_STAGE=$(2) CHECK_SPEF=$(INPUTS)/$(1).spef \
+level_targets = @mkdir -p $(TARGETS) && $(call pnr_env,$(1)) CHECK_STAGE=$(2) CHECK_SPEF=$(INPUTS)/$(1).slow.spef \
 	CHECK_OUT=$(TARGETS)/$(1)_$(3) $(call run_pnr,scripts/level_targets.tcl,$(TARGETS)/$(1)_$(3).log)
 TARGETS := $(CHECKS)/targets
 
