@@ -26,8 +26,11 @@ Hand-off views
      - ``make netlist-top``, ``make spef-top``, ``make sdc-top``
 
 The corners are those of the IHP SG13G2 libraries: slow (1.08 V, 125 C),
-typical (1.2 V, 25 C) and fast (1.32 V, -40 C). The state of each view (built,
-signed off or not) is given in the README.
+typical (1.2 V, 25 C) and fast (1.32 V, -40 C). The kit's extraction rules
+are nominal; each Liberty view of the tile, like sign-off, takes the wires'
+capacitance times 1.12 at slow (max RC), 1 at typical and 0.88 at fast (min
+RC). The SPEF of the top is the nominal extraction. The state of each view
+(built, signed off or not) is given in the README.
 
 Placement in the chip
 ---------------------

@@ -32,3 +32,5 @@ R12,trk_tile,1,bd4a659,signoff,0.353,0.000,0.045,0,0,383983,14422,SIGNOFF PASS o
 R13,sunfish_trk,1,bd4a659,signoff,0.017,0.000,0.074,0,0,5081120,30979,SIGNOFF FAIL on stale pending rows and the levels report path only; DRC clean with latch-up rules
 R14,trk_tile,1,bd4a659,signoff,0.353,0.000,0.045,0,0,383983,14422,make signoff: SIGNOFF PASS; layout of R10
 R14,sunfish_trk,1,bd4a659,signoff,0.017,0.000,0.074,0,0,5081120,30979,make signoff: SIGNOFF PASS after the tile in the same folder; IR 0.60% and 252.2 mW with the tiles counted
+R15x,sunfish_trk,1,bd4a659,signoff,-0.059,-0.059,0.074,,,5081120,30979,"timing only (--only) on the R14 layout with the tile's views at max and min RC: reset release into u_tile_3/rst_n misses setup"
+R15,sunfish_trk,1,bd4a659,route_eco,0.157,0.000,0.077,0,0,5081238,30996,routed ECO: reset release clocked three tree levels up; flow figures at nominal RC; 0 router and antenna violations
