@@ -36,6 +36,9 @@ BLACKBOXES_sunfish_trk := trk_tile
 MACRO_LEFS_sunfish_trk := $(SRAM_LEFS) $(TILE_VIEWS)/trk_tile.lef
 MACRO_SLOW_LIBS_sunfish_trk := $(SRAM_SLOW_LIBS) $(TILE_VIEWS)/trk_tile_slow.lib
 MACRO_FAST_LIBS_sunfish_trk := $(SRAM_FAST_LIBS) $(TILE_VIEWS)/trk_tile_fast.lib
+# Every layout stage times against the macros' views, so their content is one
+# of each stage's inputs
+MACRO_VIEWS_sunfish_trk := $(MACRO_LEFS_sunfish_trk) $(MACRO_SLOW_LIBS_sunfish_trk) $(MACRO_FAST_LIBS_sunfish_trk)
 
 include tools/tools.mk
 
@@ -68,41 +71,41 @@ $(B)/$(1)/synth.v: $(B)/$(1)/synth.stamp
 	@grep -h "FLOW-040" $(B)/$(1)/synth.log
 
 $(B)/$(1)/floorplan.stamp: $(B)/$(1)/synth.v FORCE
-	$$(call stamp,$(B)/$(1)/synth.v flow/run_floorplan.tcl $$(FLOW_LIB) $$(wildcard $$(addprefix flow/$(1)/,setup.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl)) constraints/$(1).func.sdc $$(MACRO_LEFS_$(1)))
+	$$(call stamp,$(B)/$(1)/synth.v flow/run_floorplan.tcl $$(FLOW_LIB) $$(wildcard $$(addprefix flow/$(1)/,setup.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl)) constraints/$(1).func.sdc $$(MACRO_VIEWS_$(1)))
 
 $(B)/$(1)/floorplan.def: $(B)/$(1)/floorplan.stamp
 	$$(call pnr_env,$(1)) $$(call run_pnr,flow/run_floorplan.tcl,$(B)/$(1)/floorplan.log)
 
 $(B)/$(1)/place.stamp: $(B)/$(1)/floorplan.def FORCE
-	$$(call stamp,$(B)/$(1)/floorplan.def flow/run_place.tcl $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl)
+	$$(call stamp,$(B)/$(1)/floorplan.def flow/run_place.tcl $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl $$(MACRO_VIEWS_$(1)))
 
 $(B)/$(1)/place.def: $(B)/$(1)/place.stamp
 	$$(call pnr_env,$(1)) $$(call run_pnr,flow/run_place.tcl,$(B)/$(1)/place.log)
 	@cat $(B)/$(1)/place.figures.tcl
 
 $(B)/$(1)/cts.stamp: $(B)/$(1)/place.def FORCE
-	$$(call stamp,$(B)/$(1)/place.def flow/run_cts.tcl $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/cts.tcl $$(wildcard flow/$(1)/sram_clock.tcl))
+	$$(call stamp,$(B)/$(1)/place.def flow/run_cts.tcl $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/cts.tcl $$(wildcard flow/$(1)/sram_clock.tcl) $$(MACRO_VIEWS_$(1)))
 
 $(B)/$(1)/cts.def: $(B)/$(1)/cts.stamp
 	$$(call pnr_env,$(1)) $$(call run_pnr,flow/run_cts.tcl,$(B)/$(1)/cts.log)
 	@cat $(B)/$(1)/cts.figures.tcl
 
 $(B)/$(1)/grt.stamp: $(B)/$(1)/cts.def FORCE
-	$$(call stamp,$(B)/$(1)/cts.def flow/run_grt.tcl $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/grt.tcl)
+	$$(call stamp,$(B)/$(1)/cts.def flow/run_grt.tcl $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/grt.tcl $$(MACRO_VIEWS_$(1)))
 
 $(B)/$(1)/grt.def: $(B)/$(1)/grt.stamp
 	$$(call pnr_env,$(1)) $$(call run_pnr,flow/run_grt.tcl,$(B)/$(1)/grt.log)
 	@cat $(B)/$(1)/grt.figures.tcl
 
 $(B)/$(1)/route.stamp: $(B)/$(1)/grt.def FORCE
-	$$(call stamp,$(B)/$(1)/grt.def flow/run_route.tcl $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route.tcl)
+	$$(call stamp,$(B)/$(1)/grt.def flow/run_route.tcl $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route.tcl $$(MACRO_VIEWS_$(1)))
 
 $(B)/$(1)/route.def: $(B)/$(1)/route.stamp
 	$$(call pnr_env,$(1)) $$(call run_pnr,flow/run_route.tcl,$(B)/$(1)/route.log)
 	@cat $(B)/$(1)/route.figures.tcl
 
 $(B)/$(1)/route_eco.stamp: $(B)/$(1)/route.def FORCE
-	$$(call stamp,$(B)/$(1)/route.def flow/run_route_eco.tcl $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route_eco.tcl $$(MACRO_SLOW_LIBS_$(1)) $$(MACRO_FAST_LIBS_$(1)))
+	$$(call stamp,$(B)/$(1)/route.def flow/run_route_eco.tcl $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route_eco.tcl $$(MACRO_VIEWS_$(1)))
 
 $(B)/$(1)/route_eco.def: $(B)/$(1)/route_eco.stamp
 	$$(call pnr_env,$(1)) $$(call run_pnr,flow/run_route_eco.tcl,$(B)/$(1)/route_eco.log)
