@@ -5,6 +5,10 @@
 # its worst input hold. The tree first balances the SRAMs with the registers,
 # which gives their real clock slew; each clock pin then moves up its own branch
 # to the buffer that reaches it that much earlier, through a buffer of its own.
+# That buffer is fed by a tap buffer beside the driver of the tapped net, so the
+# long wire to the SRAM hangs on the SRAM's own branch: the tree's shared nets
+# take one short extra load, and the registers and tiles below them keep the
+# arrivals that the tree builder balanced.
 
 set block [ord::get_db_block]
 set sram_clock_pins {}
@@ -72,14 +76,23 @@ proc sram_branch {iterm} {
     return $branch
 }
 
-# Each pin gets a buffer of its own, fed from the deepest net of its branch
-# that drives early enough for that buffer and its wire
+# The driver's place of a net of the tree
+proc net_driver_location {net} {
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { return [[$other getInst] getLocation] }
+    }
+    error "clock net [$net getName] has no driver"
+}
+
+# Each pin gets a buffer of its own beside it, fed through a tap buffer beside
+# the driver of the deepest net of its branch that drives early enough for both
+# buffers and their wire
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set taps {}
 foreach iterm $sram_clock_pins index [lsearch -all $sram_clock_pins *] {
     set branch [sram_branch $iterm]
     set level 0
-    while {$level < [llength $branch] - 1 && [lindex $branch $level 1] + $sram_clock_buffer_delay > $target} { incr level }
+    while {$level < [llength $branch] - 1 && [lindex $branch $level 1] + 2 * $sram_clock_buffer_delay > $target} { incr level }
 
     set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
     set pin_box [$iterm getBBox]
@@ -90,8 +103,16 @@ foreach iterm $sram_clock_pins index [lsearch -all $sram_clock_pins *] {
     $iterm disconnect
     $iterm connect $new_net
     [$buffer findITerm X] connect $new_net
-    [$buffer findITerm A] connect [lindex $branch $level 0]
-    lappend taps [list $iterm $buffer $branch $level]
+
+    set tap [odb::dbInst_create $block $buffer_master sram_clock_tap_$index]
+    $tap setLocation {*}[net_driver_location [lindex $branch $level 0]]
+    $tap setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block sram_clock_tap_net_$index]
+    $tap_net setSigType CLOCK
+    [$tap findITerm X] connect $tap_net
+    [$buffer findITerm A] connect $tap_net
+    [$tap findITerm A] connect [lindex $branch $level 0]
+    lappend taps [list $iterm $tap $branch $level]
 }
 global_connect
 detailed_placement
@@ -108,12 +129,14 @@ for {set round 0} {$round < 4} {incr round} {
             incr level
             [$buffer findITerm A] disconnect
             [$buffer findITerm A] connect [lindex $branch $level 0]
+            $buffer setLocation {*}[net_driver_location [lindex $branch $level 0]]
             incr moved
         }
         lappend next [list $iterm $buffer $branch $level]
     }
     set taps $next
     if {!$moved} break
+    detailed_placement
 }
 estimate_parasitics -placement
 
