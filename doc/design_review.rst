@@ -108,8 +108,9 @@ First review
      - A designed hold delay on the tile's west inputs, and west and east pin
        registers within 0.1 ns.
      - ``make own-flat``: flat hold at the fast corner with OCV on all 560
-       tile-to-tile nets of the routed levels (+0.334 ns), and
-       ``make own-models``: the tile's models within 13 ps of flat (run R14).
+       tile-to-tile nets of the routed levels (+0.333 ns), and
+       ``make own-models``: the tile's models within 11 ps of flat, each
+       corner at sign-off's RC (run R16).
    * - R11
      - A registered ``meas_ready`` lost or repeated words.
      - high
@@ -123,16 +124,18 @@ First review
      - medium
      - The SRAM clock offset is sized from the worst input hold at the real
        slew, read paths use 5.6 ns, and the bit masks are tied.
-     - Sign-off timing of the routed top (runs R10 and R14): setup and hold
-       on every SRAM pin at every corner, with the SRAM clock offset of run
-       R09.
+     - Sign-off timing of the routed top (runs R10 and R16): setup and hold
+       on every SRAM pin at every corner, with the SRAM clocks 0.86 to
+       0.99 ns ahead of the registers' mean in run R16.
    * - R13
      - Margins were too narrow for the chains beside the tiles.
      - medium
      - Margins of about 110 um, the west tiles' dump inputs tied at their
        pins, and the outline corrected at trial synthesis.
-     - Top global route of run R09: no overflow after the layer
-       adjustments, with track use in the margins recorded there.
+     - Top global route of runs R09 and R16: no overflow in the final
+       congestion report after the layer adjustments, with track use in the
+       margins recorded there (R16: at most 37.2% on average, 73.3% at the
+       95th percentile, on Metal4 of the east margin).
 
 Second review
 -------------

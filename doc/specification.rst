@@ -181,7 +181,11 @@ The SRAM clock pins are driven from an earlier branch, because at the slow
 corner the SRAMs need up to 1.2 ns of hold on their address and data inputs
 (1.4 ns at slow input slews) and give read data up to 5.6 ns after the clock.
 The offset is sized from the worst input hold at the real clock slew and is
-reported apart from the register skew.
+reported apart from the register skew. Each SRAM clock pin has a buffer of its
+own beside it, fed by a tap buffer placed beside the driver of the tree net
+that it taps, so the long wire to the SRAM hangs on the SRAM's own branch and
+the shared nets of the tree, which also feed tiles and registers, take only
+one short extra load.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. The top releases its own units from the same

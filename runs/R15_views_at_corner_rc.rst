@@ -92,3 +92,9 @@ tile GDS and RTL) beside it:
    PASS  mutants      2 of 2 items passed, 726 s
    PASS  ir           2 of 2 items passed, 850 s
    PASS  lvs          12 of 12 items passed, 1170 s
+
+The machine stopped while its DRC ran, so this run has no verdict. The ECO
+layout above could not be rebuilt from the committed files either: the top's
+placement, tree and routing had been built with the tile's views at nominal
+RC, and their stamps did not list the views. Run R16 rebuilds both levels from
+an empty build folder.
