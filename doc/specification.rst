@@ -184,7 +184,7 @@ The offset is sized from the worst input hold at the real clock slew and is
 reported apart from the register skew. Each SRAM clock pin has a buffer of its
 own beside it, fed by a tap buffer placed beside the driver of the tree net
 that it taps, so the long wire to the SRAM hangs on the SRAM's own branch and
-the shared nets of the tree, which also feed tiles and registers, take only
+the common nets of the tree, which also feed tiles and registers, take only
 one short extra load.
 
 Each reset is asserted asynchronously and released through a two-stage

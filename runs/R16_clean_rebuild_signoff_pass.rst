@@ -49,7 +49,7 @@ the tree stage had estimated. Walking the clock path of ``u_tile_2/clk`` in
 the routed database showed the cause: ``clknet_8_3_0_clk`` (3.2 mm of wire)
 and ``clknet_9_4_0_clk`` (2.1 mm, slew 0.268 ns) carried the input wires of
 SRAM clock buffers placed beside SRAMs up to 2.5 mm away, which the SRAM
-clock step had hung on these shared nets high in the tree; the placement
+clock step had hung on these common nets high in the tree; the placement
 estimate priced those nets as if unchanged. The whole run begun on this
 layout was stopped in its DRC.
 
@@ -58,7 +58,7 @@ Fixes
 
 - ``flow/sunfish_trk/sram_clock.tcl``: each SRAM clock buffer is now fed by
   a tap buffer placed beside the driver of the net it taps, so the long wire
-  is driven by the SRAM's own branch and the shared net takes one short load.
+  is driven by the SRAM's own branch and the common net takes one short load.
   Each round that moves a tap up the tree moves the tap buffer too.
 - Makefile: every layout stage's stamp holds the macros' LEF and Liberty
   views, so new views rebuild the top from its floorplan. Rebuilding the

@@ -36,7 +36,7 @@ R15x,sunfish_trk,1,bd4a659,signoff,-0.059,-0.059,0.074,,,5081120,30979,"timing o
 R15,sunfish_trk,1,bd4a659,route_eco,0.157,0.000,0.077,0,0,5081238,30996,routed ECO: reset release clocked three tree levels up; flow figures at nominal RC; 0 router and antenna violations
 R16,trk_tile,1,bd4a659,route,0.407,0.000,0.057,0,0,383983,14422,clean rebuild from an empty build folder: every tile stage equal to R08 in its figures
 R16,trk_tile,1,bd4a659,signoff,0.353,0.000,0.045,0,0,383983,14422,clean rebuild: SIGNOFF PASS
-R16x,sunfish_trk,1,bd4a659,route_eco,0.255,0.000,0.071,0,0,5082156,30631,"clean rebuild, first placed and routed with the views at corner RC: block register skew 0.892 ns and flat hold -0.163 ns at slow; SRAM taps loaded shared tree nets; whole run stopped"
+R16x,sunfish_trk,1,bd4a659,route_eco,0.255,0.000,0.071,0,0,5082156,30631,"clean rebuild, first placed and routed with the views at corner RC: block register skew 0.892 ns and flat hold -0.163 ns at slow; SRAM taps loaded common tree nets; whole run stopped"
 R16,sunfish_trk,1,bd4a659,cts,0.195,0.000,0.052,,,5071148,29225,SRAM early taps through a tap buffer beside the tapped net's driver
 R16,sunfish_trk,1,bd4a659,grt,0.330,0.000,0.062,0,,5082118,30676,final congestion report without overflow; margins under 38% of their tracks on average
 R16,sunfish_trk,1,bd4a659,route,0.387,0.000,0.046,0,0,5082194,30690,detailed route with fill; 0 router and antenna violations

@@ -6,7 +6,7 @@
 # which gives their real clock slew; each clock pin then moves up its own branch
 # to the buffer that reaches it that much earlier, through a buffer of its own.
 # That buffer is fed by a tap buffer beside the driver of the tapped net, so the
-# long wire to the SRAM hangs on the SRAM's own branch: the tree's shared nets
+# long wire to the SRAM hangs on the SRAM's own branch: the tree's common nets
 # take one short extra load, and the registers and tiles below them keep the
 # arrivals that the tree builder balanced.
 
