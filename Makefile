@@ -160,9 +160,10 @@ corner_name_fast := fast_1p32V_m40C
 corner_cap_slow := 1.12
 corner_cap_typ := 1
 corner_cap_fast := 0.88
-$(TILE_VIEWS)/trk_tile_%.lib: $(B)/trk_tile/final.def flow/run_abstract.tcl constraints/trk_tile.func.sdc
+$(TILE_VIEWS)/trk_tile_%.lib: $(B)/trk_tile/final.def flow/run_abstract.tcl scripts/corner_spef.py constraints/trk_tile.func.sdc
 	@mkdir -p $(@D)
-	$(call pnr_env,trk_tile) FLOW_VIEWS=$(TILE_VIEWS) FLOW_VIEW=lib FLOW_CORNER=$* FLOW_CORNER_CAP_FACTOR=$(corner_cap_$*) FLOW_CORNER_LIBS=$(call cell_lib,$(corner_name_$*)) \
+	$(call pnr_env,trk_tile) FLOW_VIEWS=$(TILE_VIEWS) FLOW_VIEW=lib FLOW_CORNER=$* FLOW_CORNER_CAP_FACTOR=$(corner_cap_$*) \
+		FLOW_PYTHON=$(PYTHON) FLOW_CORNER_SPEF=scripts/corner_spef.py FLOW_CORNER_LIBS=$(call cell_lib,$(corner_name_$*)) \
 		$(call run_pnr,flow/run_abstract.tcl,$(TILE_VIEWS)/lib_$*.log)
 
 synth-tile: $(B)/trk_tile/synth.v

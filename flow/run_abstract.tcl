@@ -27,19 +27,10 @@ proc write_lef_view {} {
 }
 
 # The kit's extraction rules are nominal. Each corner is timed with the RC that
-# sign-off gives it, the nominal capacitance times a factor (1.12 for max RC at
-# slow, 0.88 for min RC at fast), so the view is read again with that unit.
+# sign-off gives it, the nominal capacitance times the corner's factor, by the
+# project's own SPEF scaler
 proc read_corner_parasitics {spef factor} {
-    set channel [open $spef]
-    set text [read $channel]
-    close $channel
-    if {![regexp -line {^\*C_UNIT\s+([0-9.eE+-]+)\s+(PF|FF)\s*$} $text line value unit]} {
-        error "no capacitance unit in $spef"
-    }
-    set scaled [format "*C_UNIT %.6g %s" [expr {$value * $factor}] $unit]
-    set channel [open $spef.corner w]
-    puts -nonewline $channel [string map [list $line $scaled] $text]
-    close $channel
+    exec $::env(FLOW_PYTHON) $::env(FLOW_CORNER_SPEF) $spef $spef.corner $factor
     read_spef $spef.corner
     puts "parasitics of $spef with the capacitance times $factor"
 }

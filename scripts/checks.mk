@@ -10,11 +10,9 @@ OWN_CHECKS := scan reset flat models targets
 # flow has written them, else from the clock tree database with estimated
 # parasitics. Copies keep one run consistent while the flow goes on. The
 # extraction is nominal; each corner gets its copy with the capacitance of
-# sign-off's RC at that corner: max at slow, nominal at typical, min at fast.
+# sign-off's RC at that corner (the Makefile's corner_cap_* factors): max at
+# slow, nominal at typical, min at fast.
 INPUTS := $(CHECKS)/inputs
-spef_factor_slow := 1.12
-spef_factor_typ := 1
-spef_factor_fast := 0.88
 define own_inputs
 	@if [ -f $(B)/$(1)/final.v ] && [ -f $(B)/$(1)/final.spef ]; then \
 		cp $(B)/$(1)/final.v $(INPUTS)/$(1).v && cp $(B)/$(1)/final.spef $(INPUTS)/$(1).spef && \
@@ -25,10 +23,10 @@ define own_inputs
 		echo "$(1): clock tree database of $$(date -r $(B)/$(1)/cts.odb '+%F %H:%M'), parasitics estimated from the placement" > $(INPUTS)/$(1).source; \
 	fi
 	@for corner in slow typ fast; do \
-		case $$corner in slow) factor=$(spef_factor_slow);; typ) factor=$(spef_factor_typ);; fast) factor=$(spef_factor_fast);; esac; \
+		case $$corner in slow) factor=$(corner_cap_slow);; typ) factor=$(corner_cap_typ);; fast) factor=$(corner_cap_fast);; esac; \
 		$(PYTHON) scripts/corner_spef.py $(INPUTS)/$(1).spef $(INPUTS)/$(1).$$corner.spef $$factor > /dev/null || exit 1; \
 	done
-	@echo "$$(cat $(INPUTS)/$(1).source), capacitance times $(spef_factor_slow) at slow and $(spef_factor_fast) at fast" > $(INPUTS)/$(1).source.new
+	@echo "$$(cat $(INPUTS)/$(1).source), capacitance times $(corner_cap_slow) at slow and $(corner_cap_fast) at fast" > $(INPUTS)/$(1).source.new
 	@mv $(INPUTS)/$(1).source.new $(INPUTS)/$(1).source
 	@cat $(INPUTS)/$(1).source
 endef

@@ -123,16 +123,16 @@ for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set moved 0
     set next {}
-    foreach tap $taps {
-        lassign $tap iterm buffer branch level
+    foreach entry $taps {
+        lassign $entry iterm tap branch level
         if {[sram_late_arrival [sram_pin $iterm]] > $target + $sram_offset_tolerance && $level < [llength $branch] - 1} {
             incr level
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect [lindex $branch $level 0]
-            $buffer setLocation {*}[net_driver_location [lindex $branch $level 0]]
+            [$tap findITerm A] disconnect
+            [$tap findITerm A] connect [lindex $branch $level 0]
+            $tap setLocation {*}[net_driver_location [lindex $branch $level 0]]
             incr moved
         }
-        lappend next [list $iterm $buffer $branch $level]
+        lappend next [list $iterm $tap $branch $level]
     }
     set taps $next
     if {!$moved} break
