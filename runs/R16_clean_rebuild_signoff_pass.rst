@@ -137,6 +137,8 @@ Other items of the report:
   survivors of R11.
 - DRC: no marker; the density rules were not checked.
 
-CI (``.ci/run`` on a clean clone of ``b825ae6`` with an empty ``HOME``)
-passed in 5 min 52 s. Both levels are signed off on this run;
+CI (``.ci/run`` on a clean clone with an empty ``HOME``) passed at
+``b825ae6`` in 5 min 52 s, and at ``8ce4f45`` in 4 min 18 s. ``8ce4f45``
+changes the flow's code but not its output: the tile's views and the top's
+routed files it builds are bit-identical to those signed off here. Both levels are signed off on this run;
 ``runs/signoff.csv`` holds its figures.
