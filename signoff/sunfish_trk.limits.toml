@@ -75,3 +75,8 @@ output_pct = [0.0, 50.0]
 [[goal]]
 figure = "bench_max_loop_close_cycles"
 max = 96
+
+# outline frozen with the RTL: 2:1, two rows of three tiles above the SRAM band
+[[goal]]
+figure = "die_area_um2"
+max = 8955000

@@ -23,3 +23,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline frozen with the RTL: the tile at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 621500
