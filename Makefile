@@ -84,7 +84,7 @@ $(B)/$(1)/place.def: $(B)/$(1)/place.stamp
 	@cat $(B)/$(1)/place.figures.tcl
 
 $(B)/$(1)/cts.stamp: $(B)/$(1)/place.def FORCE
-	$$(call stamp,$(B)/$(1)/place.def flow/run_cts.tcl $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/cts.tcl $$(wildcard flow/$(1)/sram_clock.tcl) $$(MACRO_VIEWS_$(1)))
+	$$(call stamp,$(B)/$(1)/place.def flow/run_cts.tcl $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/cts.tcl $$(wildcard flow/$(1)/sram_clock.tcl flow/$(1)/tile_clock.tcl) $$(MACRO_VIEWS_$(1)))
 
 $(B)/$(1)/cts.def: $(B)/$(1)/cts.stamp
 	$$(call pnr_env,$(1)) $$(call run_pnr,flow/run_cts.tcl,$(B)/$(1)/cts.log)

@@ -1,5 +1,14 @@
 # sunfish_trk clock tree and the repairs behind it
 
+# The tiles' clock pins get branches of their own once the tree stands
+set tile_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} continue
+    set iterm [$inst findITerm clk]
+    $iterm disconnect
+    lappend tile_clock_pins $iterm
+}
+
 # IHP's fanout limit of 8 binds the tree's leaves too
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
@@ -10,6 +19,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $flow_dir/$level/tile_clock.tcl
 source $flow_dir/$level/sram_clock.tcl
 
 repair_timing -setup

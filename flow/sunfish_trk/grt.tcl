@@ -7,7 +7,9 @@ route_setup
 # router's own check passes. Each tile input gets an antenna diode beside its
 # pin, and each gate that a tile drives gets one beside it. The plain chain
 # wires between neighbouring tiles are left out: they run 30 um on the tiles'
-# own pin layer.
+# own pin layer, and so are the clock pins. Each has a leaf buffer of its own,
+# and in the lower row, where the SRAM band holds no rows near the pins, a
+# diode would stand hundreds of um away and lengthen one tile's clock alone.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $antenna_cell]
 set diodes 0
@@ -23,6 +25,7 @@ foreach tile [$block getInsts] {
     foreach iterm [$tile getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[[$iterm getMTerm] getName] eq "clk"} continue
         set outside 0
         foreach other [$net getITerms] {
             if {![[[$other getInst] getMaster] isBlock]} { set outside 1 }
@@ -50,6 +53,7 @@ check_placement -verbose
 # reset pins. Timing repair at placement and at the clock tree left that net as
 # a chain of about 35 buffers, 6.4 ns long, which misses recovery at the far
 # registers. Its buffers are taken out and the net is buffered again as a tree.
+# The buffer that gives the tiles' resets a net of their own stays.
 proc is_buffer {inst} {
     string match sg13g2_buf_* [[$inst getMaster] getName]
 }
@@ -73,7 +77,7 @@ while {[llength $nets]} {
     foreach iterm [$current getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [is_buffer $inst]} {
-            lappend reset_buffers [$inst getName]
+            if {![$inst isDoNotTouch]} { lappend reset_buffers [$inst getName] }
             lappend nets [[$inst findITerm X] getNet]
         }
     }

@@ -29,43 +29,6 @@ set box [[[lindex $stages 0] getInst] getBBox]
 $delay setLocation [$box xMin] [$box yMin]
 $delay setPlacementStatus PLACED
 
-# The release of rst_n launches the block's longest path, across the die into
-# the tiles' rst_n pins. With the tiles' views at sign-off's max RC, the path to
-# the farthest tile missed setup by 0.06 ns. Both synchronizer stages take
-# their clock three levels higher up the tree, from a net that keeps within the
-# fanout limit, so the release leaves earlier. Removal and the scan paths into
-# the stages lose the same time, which the hold repair below covers.
-set reset_release_clock_levels 3
-proc clock_net_above {net levels} {
-    for {set level 0} {$level < $levels} {incr level} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq ""} { error "clock net [$net getName] has no driver" }
-        set input [[$driver getInst] findITerm A]
-        if {$input eq "NULL"} { error "clock driver [[$driver getInst] getName] has no input A" }
-        set net [$input getNet]
-    }
-    return $net
-}
-set touched {}
-foreach name $reset_sync_stages {
-    set clock_pin [[$block findInst $name] findITerm CLK]
-    set leaf [$clock_pin getNet]
-    set upper [clock_net_above $leaf $reset_release_clock_levels]
-    $clock_pin disconnect
-    $clock_pin connect $upper
-    lappend touched $leaf $upper
-    puts "reset release: $name clocked from [$upper getName] instead of [$leaf getName]"
-}
-foreach net [lsort -unique $touched] {
-    set loads [expr {[llength [$net getITerms]] - 1}]
-    if {$loads > 8} { error "clock net [$net getName] would drive $loads pins, over the fanout limit of 8" }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-
 # Sign-off extracts the slow corner with 12% more capacitance than the flow's
 # nominal rules, so setup is repaired with a margin for it
 repair_timing -setup -setup_margin $eco_setup_margin

@@ -30,6 +30,9 @@ set pdn_sram_offset 8.0
 # Placement
 set place_max_slew 0.735
 set place_density 0.60
+set tile_reset_buffer sg13g2_buf_16
+set reset_tree_buffer sg13g2_buf_8
+set reset_tree_fanout 8
 set place_layers Metal2-Metal5
 set scan_chains_clk {{scan_in[12] scan_out[12]} {scan_in[13] scan_out[13]} {scan_in[14] scan_out[14]}}
 set scan_chains_ring {{scan_in[15] scan_out[15]}}
@@ -40,6 +43,21 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_max_skew 0.4
 set cts_hold_margin 0.03
+
+# Tile clock branches
+set tile_clock_root_buffer sg13g2_buf_16
+set tile_clock_arm_buffer sg13g2_buf_16
+set tile_clock_leaf_buffer sg13g2_buf_8
+set tile_clock_tap_buffer sg13g2_buf_16
+set tile_clock_feed_buffer sg13g2_buf_16
+set tile_clock_mouth_buffer sg13g2_buf_8
+set tile_clock_chain_buffer sg13g2_buf_16
+set tile_clock_chain_limit 16
+set tile_clock_offset 5.0
+set tile_clock_tolerance 0.05
+set tile_clock_rounds 6
+set tile_clock_distance_weight 0.0001
+set tile_clock_fanout_limit 8
 
 # SRAM clock branch
 set sram_clock_buffer sg13g2_buf_8
