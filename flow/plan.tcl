@@ -15,6 +15,10 @@ set plan_north_margin 40.0
 set plan_core_margin 5.04
 set plan_sram_gap 40.0
 
+# Widest gap in clock arrival between tiles that a chain joins, in ns rather
+# than um. The tile's minimum input delay at its west pins counts on it.
+set plan_neighbour_skew 0.10
+
 # The band's SRAM columns: four single-port 256x64 (784.48 um) and one two-port
 # 256x32 (702.83 um), with gaps between them
 set plan_band_width [expr {4 * 784.48 + 702.83 + 4 * $plan_sram_gap}]
