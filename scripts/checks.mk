@@ -130,14 +130,22 @@ level_targets = @mkdir -p $(TARGETS) && $(call pnr_env,$(1)) CHECK_STAGE=$(2) CH
 	CHECK_OUT=$(TARGETS)/$(1)_$(3) $(call run_pnr,scripts/level_targets.tcl,$(TARGETS)/$(1)_$(3).log)
 TARGETS := $(CHECKS)/targets
 
+# Clock arrival at the tiles' clock pins at one corner, the tiles by their Liberty views
+tile_clock_pins = CHECK_LIBS="$(call corner_libs,$(1)) $(TILE_VIEWS)/trk_tile_$(1).lib" CHECK_NETLIST=$(INPUTS)/sunfish_trk.v \
+	CHECK_SPEF=$(INPUTS)/sunfish_trk.$(1).spef CHECK_OUT=$(TARGETS)/tile_pins_$(1).arrivals.tsv \
+	$(call run_pnr,scripts/tile_clock_pins.tcl,$(TARGETS)/tile_pins_$(1).log)
+
 own-target-figures: THREADS = $(CHECK_THREADS)
 own-target-figures:
 	$(call level_targets,trk_tile,place,place)
 	$(call level_targets,trk_tile,$(call newest_stage,trk_tile),newest)
 	$(call level_targets,sunfish_trk,$(call newest_stage,sunfish_trk),newest)
+	$(call tile_clock_pins,slow)
+	$(call tile_clock_pins,typ)
+	$(call tile_clock_pins,fast)
 
-# Targets that sign-off leaves out: utilization, clock trees, hold delays, channels,
-# outline and tile pins
+# Targets that sign-off leaves out: utilization, clock trees, the clocks of chain
+# neighbours, hold delays, channels, outline and tile pins
 judge_targets = $(PYTHON) scripts/judge_targets.py --plan flow/plan.tcl --synth $(B)/trk_tile/synth.v --lib $(SLOW_LIB)
 
 own-targets: THREADS = $(CHECK_THREADS)
@@ -150,7 +158,8 @@ own-selftest-targets:
 		--lib $(SLOW_LIB) --figures tests/cases/targets --flat-arrivals tests/cases/targets/flat_slow.arrivals.tsv \
 		--result $(CHECKS)/selftest/targets/result > $(CHECKS)/selftest/targets.log 2>&1; \
 	scripts/expect_failure.sh targets $$? $(CHECKS)/selftest/targets.log "MISS utilization" "MISS tile_clock" \
-		"MISS block_clock" "MISS hold_buffers" "MISS channels" "MISS outline" "MISS tile_pins"
+		"MISS block_clock" "MISS neighbour_clock fast: .* u_tile_4 and u_tile_5 0.150 ns apart" \
+		"MISS hold_buffers" "MISS channels" "MISS outline" "MISS tile_pins"
 
 # Every check, then one line each. A check that left no result could not run.
 own-checks:

@@ -18,3 +18,17 @@ proc write_clock_arrivals {file} {
     }
     close $channel
 }
+
+# Clock arrival at every tile's clock pin, where the tiles are leaf cells of
+# their Liberty view, so the tile's own tree is left out
+proc write_tile_clock_arrivals {file} {
+    set channel [open $file w]
+    foreach tile [get_cells -quiet -filter "ref_name == trk_tile"] {
+        set pin [get_pins [get_full_name $tile]/clk]
+        with_output_to_variable text [list report_arrival -digits 4 $pin]
+        foreach {all clock early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+            puts $channel "[get_full_name $pin]\ttile\t$clock\t[format %.4f [expr {($early + $late) / 2}]]"
+        }
+    }
+    close $channel
+}

@@ -17,6 +17,7 @@ BLOCK_LATENCY_NS, BLOCK_SKEW_NS = 4.6, 0.8
 HOLD_SHARE = 0.08
 CHANNEL_UM = 30.0
 TILES = 6
+CORNERS = ("slow", "typ", "fast")
 
 
 def figures(path):
@@ -75,7 +76,8 @@ def main():
         top = figures(arguments.figures / "sunfish_trk_newest.figures")
 
         # Tile utilization
-        setting = float(re.search(r"set plan_tile_utilization\s+([0-9.]+)", arguments.plan.read_text()).group(1))
+        plan = arguments.plan.read_text()
+        setting = float(re.search(r"set plan_tile_utilization\s+([0-9.]+)", plan).group(1))
         core = float(place["core_um2"])
         synthesized = synthesized_area(arguments.synth, liberty_areas(arguments.lib)) / core
         placed = float(place["cell_um2"]) / core
@@ -103,6 +105,24 @@ def main():
                 mean = statistics.mean(times)
                 text += f", SRAM clocks {mean - max(srams):.3f} to {mean - min(srams):.3f} ns before the registers' mean"
             judge("block_clock", latency <= BLOCK_LATENCY_NS and skew <= BLOCK_SKEW_NS, text)
+
+        # Neighbouring tiles' clock pins at each corner, for the west edge's hold
+        limit = float(re.search(r"set plan_neighbour_skew\s+([0-9.]+)", plan).group(1))
+        neighbours = [pair.split(">") for pair in top["chain_neighbours"].split()]
+        for corner in CORNERS:
+            rows = arrivals(arguments.figures / f"tile_pins_{corner}.arrivals.tsv")
+            times = {pin.split("/")[0]: time for pin, kind, clock, time in rows if kind == "tile" and clock == "clk"}
+            text = ", ".join(f"{tile} {time:.3f}" for tile, time in sorted(times.items()))
+            missing = sorted({tile for pair in neighbours for tile in pair} - times.keys())
+            if not neighbours or missing:
+                judge("neighbour_clock", False, f"{corner}: no tiles joined by a chain" if not neighbours
+                      else f"{corner}: no clock arrival at {', '.join(missing)}")
+                continue
+            spreads = [(round(abs(times[first] - times[second]), 3), first, second) for first, second in neighbours]
+            spread, first, second = max(spreads)
+            judge("neighbour_clock", len(times) == TILES and spread <= limit,
+                  f"{corner}: tile clock pins at {text} ns, {first} and {second} {spread:.3f} ns apart "
+                  f"(limit {limit:.2f} ns, {len(neighbours)} chain neighbours)")
 
         # Hold delays, from repair and the tile's designed west delays
         tile_hold = float(tile["repair_hold_um2"]) + float(tile["designed_hold_um2"])

@@ -113,6 +113,44 @@ if {$level eq "sunfish_trk"} {
     dict set figures tiles [llength $tiles]
     dict set figures channel_widest_um [format %.2f $widest]
     dict set figures channel_narrowest_um [format %.2f $narrowest]
+
+    # Chain neighbours, each a tile whose chain outputs reach another tile's chain
+    # inputs. A cell of one signal input and one output counts as a repeater on the way.
+    proc chain_loads {net} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master getName] eq "trk_tile"} {
+                if {[regexp {^(sample|down|dump)_in} [[$iterm getMTerm] getName]]} { lappend loads [$inst getName] }
+                continue
+            }
+            set inputs {}
+            set outputs {}
+            foreach other [$inst getITerms] {
+                if {[[$other getMTerm] getSigType] ne "SIGNAL"} continue
+                switch [[$other getMTerm] getIoType] {
+                    INPUT { lappend inputs $other }
+                    OUTPUT { lappend outputs $other }
+                }
+            }
+            if {[llength $inputs] == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+                lappend loads {*}[chain_loads [[lindex $outputs 0] getNet]]
+            }
+        }
+        return $loads
+    }
+    set neighbours {}
+    foreach inst $tiles {
+        foreach iterm [$inst getITerms] {
+            if {![regexp {^(sample|down|dump)_out} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            foreach load [chain_loads [$iterm getNet]] {
+                if {$load ne [$inst getName]} { lappend neighbours "[$inst getName]>$load" }
+            }
+        }
+    }
+    dict set figures chain_neighbours [lsort -unique $neighbours]
 }
 
 set channel [open $out.figures w]
