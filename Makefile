@@ -45,7 +45,8 @@ include tools/tools.mk
 FLOW_LIB := flow/plan.tcl $(wildcard flow/lib/*.tcl)
 
 .PHONY: FORCE synth-tile synth-top floorplan-tile floorplan-top place-tile place-top abstract-tile gds-tile lef-tile lib-tile gds-top lef-top netlist-top spef-top sdc-top cts-tile cts-top grt-tile grt-top route-tile route-top route-eco-top eco-tile eco-top \
-	equiv-tile equiv-tile-placed early-tile early-top check-floorplan check-floorplan-selftest ci-flow pictures track-use-top signoff
+	equiv-tile equiv-tile-placed early-tile early-top check-floorplan check-floorplan-selftest ci-flow pictures track-use-top signoff \
+	handoff handoff-selftest
 
 # A stamp holds the hash of its inputs' content and changes only when that does,
 # so a stage is redone for a new input and never for a new date alone
@@ -188,6 +189,109 @@ grt-top: $(B)/sunfish_trk/grt.def
 route-tile: $(B)/trk_tile/route.def
 route-top: $(B)/sunfish_trk/route.def
 route-eco-top: $(B)/sunfish_trk/route_eco.def
+
+# Hand-off to chip integration: the views of both levels in one folder, with the
+# top's constraints of each mode, its parasitics at each corner's RC, the figures
+# that the integration notes quote, and a list of the files and their sums
+HANDOFF := build/handoff
+HANDOFF_WORK := $(B)/sunfish_trk/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_FILES := trk_tile.gds trk_tile.lef $(foreach corner,$(HANDOFF_CORNERS),trk_tile_$(corner).lib) \
+	sunfish_trk.gds sunfish_trk.lef sunfish_trk.v $(foreach mode,$(HANDOFF_MODES),sunfish_trk.$(mode).sdc) \
+	$(foreach corner,$(HANDOFF_CORNERS),sunfish_trk_$(corner).spef) sunfish_trk.figures.txt
+handoff_copy = @mkdir -p $(@D) && cp $< $@ && echo "copied $< to $@"
+
+$(HANDOFF)/trk_tile.gds: $(B)/trk_tile/final.gds
+	$(handoff_copy)
+$(HANDOFF)/trk_tile.lef: $(TILE_VIEWS)/trk_tile.lef
+	$(handoff_copy)
+$(HANDOFF)/trk_tile_%.lib: $(TILE_VIEWS)/trk_tile_%.lib
+	$(handoff_copy)
+$(HANDOFF)/sunfish_trk.gds: $(B)/sunfish_trk/final.gds
+	$(handoff_copy)
+$(HANDOFF)/sunfish_trk.lef: $(B)/sunfish_trk/views/sunfish_trk.lef
+	$(handoff_copy)
+$(HANDOFF)/sunfish_trk.v: $(B)/sunfish_trk/final.v
+	$(handoff_copy)
+$(HANDOFF)/sunfish_trk.%.sdc: $(HANDOFF_WORK)/sunfish_trk.%.sdc
+	$(handoff_copy)
+$(HANDOFF)/sunfish_trk_%.spef: $(HANDOFF_WORK)/sunfish_trk_%.spef
+	$(handoff_copy)
+
+# Work files stay, so that a lost copy is all that a run redoes
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sunfish_trk_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sunfish_trk.$(mode).sdc)
+
+# Top's parasitics at sign-off's RC of each corner
+$(HANDOFF_WORK)/sunfish_trk_%.spef: $(B)/sunfish_trk/final.spef scripts/corner_spef.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/corner_spef.py $< $@ $(corner_cap_$*)
+
+# Constraints of each mode as the timer resolves them on the routed netlist
+$(HANDOFF_WORK)/sunfish_trk.%.sdc: $(B)/sunfish_trk/final.v constraints/sunfish_trk.%.sdc flow/run_mode_sdc.tcl flow/lib/read.tcl $(MACRO_VIEWS_sunfish_trk)
+	@mkdir -p $(@D)
+	$(call pnr_env,sunfish_trk) FLOW_SDC=constraints/sunfish_trk.$*.sdc FLOW_FINAL_NETLIST=$< FLOW_MODE_SDC=$@ \
+		$(call run_pnr,flow/run_mode_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log)
+
+# Clock arrivals at one corner, from the hand-off's own netlist, SDC and SPEF,
+# with the tiles by their Liberty views
+clock_insertion = CHECK_LIBS="$(call corner_libs,$(1)) $(TILE_VIEWS)/trk_tile_$(1).lib" CHECK_NETLIST=$(B)/sunfish_trk/final.v \
+	CHECK_SDC=$(HANDOFF_WORK)/sunfish_trk.func.sdc CHECK_SPEF=$(2) CHECK_OUT=$(3) $(call run_pnr,scripts/clock_insertion.tcl,$(3).log)
+
+$(HANDOFF_WORK)/insertion_%.arrivals.tsv: $(B)/sunfish_trk/final.v $(HANDOFF_WORK)/sunfish_trk.func.sdc $(HANDOFF_WORK)/sunfish_trk_%.spef \
+		$(TILE_VIEWS)/trk_tile_%.lib scripts/clock_insertion.tcl scripts/clock_arrivals.tcl
+	@rm -f $(HANDOFF_WORK)/insertion_$*.*.tsv
+	$(call clock_insertion,$*,$(HANDOFF_WORK)/sunfish_trk_$*.spef,$(HANDOFF_WORK)/insertion_$*)
+
+$(HANDOFF_WORK)/scan/sunfish_trk.chains.json: $(B)/trk_tile/final.v $(B)/sunfish_trk/final.v scripts/scan_chains.py scripts/netlist.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_chains.py --tile $(B)/trk_tile/final.v --top $(B)/sunfish_trk/final.v --out $(@D) \
+		> $(@D)/trace.log || (cat $(@D)/trace.log; exit 1)
+
+handoff_figures = $(PYTHON) scripts/handoff_figures.py --lef $(1) --design designs/sunfish_trk.json \
+	--chains $(HANDOFF_WORK)/scan/sunfish_trk.chains.json --timing $(HANDOFF_WORK)/insertion --corners $(HANDOFF_CORNERS) --out $(2)
+
+$(HANDOFF)/sunfish_trk.figures.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/insertion_$(corner).arrivals.tsv) \
+		$(HANDOFF_WORK)/scan/sunfish_trk.chains.json $(B)/sunfish_trk/views/sunfish_trk.lef designs/sunfish_trk.json scripts/handoff_figures.py
+	@mkdir -p $(@D)
+	$(call handoff_figures,$(B)/sunfish_trk/views/sunfish_trk.lef,$@)
+
+# The list is written again when a file, the commit or the working tree changes
+handoff_state = $(shell git rev-parse HEAD) $(shell git status --porcelain | sha256sum)
+
+$(HANDOFF_WORK)/manifest.stamp: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) FORCE
+	$(call stamp,$(addprefix $(HANDOFF)/,$(HANDOFF_FILES)),$(handoff_state))
+
+$(HANDOFF)/manifest.txt: $(HANDOFF_WORK)/manifest.stamp
+	@commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) || exit 1; \
+	{ \
+		echo "Sunfish-TRK hand-off views, written by make handoff on $$(date -u '+%F %H:%M') UTC"; \
+		echo; \
+		echo "Commit: $$commit"; \
+		if [ -z "$$changes" ]; then echo "Working tree: clean"; \
+		else echo "Working tree: UNCOMMITTED CHANGES, so these files need not match what the commit builds:"; \
+			echo "$$changes" | sed 's/^/  /'; fi; \
+		echo "SPEF: the nominal extraction with the capacitance times $(corner_cap_slow) at slow, $(corner_cap_typ) at typ and $(corner_cap_fast) at fast"; \
+		echo; \
+		printf '%-26s %12s  %s\n' file bytes sha256; \
+		for file in $(HANDOFF_FILES); do \
+			size=$$(stat -c %s $(HANDOFF)/$$file) && sum=$$(sha256sum < $(HANDOFF)/$$file) || exit 1; \
+			printf '%-26s %12s  %s\n' $$file $$size $${sum%% *}; \
+		done; \
+	} > $@.new && mv $@.new $@
+
+handoff: $(HANDOFF)/manifest.txt
+	@cat $(HANDOFF)/manifest.txt
+
+# The figures must fail on a wrong input: the tile's parasitics read as the top's,
+# and the tile's LEF read as the top's
+handoff-selftest: $(HANDOFF)/sunfish_trk.figures.txt
+	@mkdir -p $(HANDOFF_WORK)/selftest
+	@$(call clock_insertion,slow,$(B)/trk_tile/final.spef,$(HANDOFF_WORK)/selftest/insertion_slow) > /dev/null; \
+	scripts/expect_failure.sh clock_insertion $$? $(HANDOFF_WORK)/selftest/insertion_slow.log "loaded nets lack parasitics"
+	@$(call handoff_figures,$(TILE_VIEWS)/trk_tile.lef,$(HANDOFF_WORK)/selftest/figures.txt) > $(HANDOFF_WORK)/selftest/figures.log 2>&1; \
+	scripts/expect_failure.sh handoff_figures $$? $(HANDOFF_WORK)/selftest/figures.log "no pins of the group meas_"
 
 # An ECO's edits, from the script that ECO names, on the clock tree database
 eco-tile: $(B)/trk_tile/eco.def
