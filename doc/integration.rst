@@ -9,28 +9,48 @@ specification.
 Hand-off views
 --------------
 
+``make handoff`` builds the views of both levels from a clean checkout and
+gathers them in ``build/handoff/``. A later run redoes only what is missing
+or out of date. Once the layout is built, the folder can be deleted and
+written again in seconds. Nothing in the folder is kept in the repository.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Level
-     - Make target
-   * - GDS, LEF
-     - ``trk_tile``, ``sunfish_trk``
-     - ``make gds-tile``, ``make gds-top``, ``make lef-tile``, ``make lef-top``
-   * - Liberty at slow, typical and fast
-     - ``trk_tile``
-     - ``make lib-tile``
-   * - Netlist, SPEF, SDC
-     - ``sunfish_trk``
-     - ``make netlist-top``, ``make spef-top``, ``make sdc-top``
+   * - File
+     - Contents
+   * - ``trk_tile.gds``, ``sunfish_trk.gds``
+     - Layout of each level, with the cells' and SRAMs' own layouts merged in
+   * - ``trk_tile.lef``, ``sunfish_trk.lef``
+     - Abstract of each level: outline, pins and blockages
+   * - ``trk_tile_slow.lib``, ``trk_tile_typ.lib``, ``trk_tile_fast.lib``
+     - Timing model of the tile at each corner
+   * - ``sunfish_trk.v``
+     - Routed netlist of the block, with the tiles and SRAMs as instances
+   * - ``sunfish_trk.func.sdc``, ``sunfish_trk.shift.sdc``
+     - Constraints of the functional mode and of scan shift
+   * - ``sunfish_trk_slow.spef``, ``sunfish_trk_typ.spef``,
+       ``sunfish_trk_fast.spef``
+     - Parasitics of the block's own wires at each corner
+   * - ``sunfish_trk.figures.txt``
+     - Clock insertion delays, pin edges and layers, and scan chain lengths
+   * - ``manifest.txt``
+     - Size and SHA-256 sum of each file, and the commit that it was built
+       from, with a warning where the working tree had uncommitted changes
 
 The corners are those of the IHP SG13G2 libraries: slow (1.08 V, 125 C),
 typical (1.2 V, 25 C) and fast (1.32 V, -40 C). The kit's extraction rules
-are nominal; each Liberty view of the tile, like sign-off, takes the wires'
-capacitance times 1.12 at slow (max RC), 1 at typical and 0.88 at fast (min
-RC). The SPEF of the top is the nominal extraction. The state of each view
-(built, signed off or not) is given in the README.
+are nominal. Like sign-off, each Liberty view of the tile and each SPEF file
+of the block take the wires' capacitance times 1.12 at slow (max RC), 1 at
+typical and 0.88 at fast (min RC).
+
+The SDC files are written by the timer from the block's constraints on the
+routed netlist. Their port delays count from a named register near the mean
+clock arrival, and their port drivers name no library. Each file can
+therefore be read at any corner, without the procs that the source
+constraints call.
+
+The state of each view (built, signed off or not) is given in the README.
 
 Placement in the chip
 ---------------------
