@@ -146,14 +146,18 @@ $(B)/$(1)/final.gds: $(B)/$(1)/final.def flow/merge_gds.py $$(GDS_$(1))
 		> $(B)/$(1)/gds.log 2>&1 || (tail -n 20 $(B)/$(1)/gds.log; exit 1)
 	@tail -n 1 $(B)/$(1)/gds.log
 
-$(B)/$(1)/views/$(1).lef: $(B)/$(1)/final.def flow/run_abstract.tcl
+$(B)/$(1)/views/lef.stamp: $(B)/$(1)/final.def FORCE
+	$$(call stamp,$(B)/$(1)/final.def flow/run_abstract.tcl flow/lib/read.tcl flow/lib/route.tcl $(TECH_LEF) $(CELL_LEF) $$(MACRO_LEFS_$(1)))
+
+$(B)/$(1)/views/$(1).lef: $(B)/$(1)/views/lef.stamp
 	@mkdir -p $$(@D)
 	$$(call pnr_env,$(1)) FLOW_VIEWS=$(B)/$(1)/views FLOW_VIEW=lef $$(call run_pnr,flow/run_abstract.tcl,$(B)/$(1)/views/lef.log)
 endef
 $(eval $(call final_rules,trk_tile))
 $(eval $(call final_rules,sunfish_trk))
 
-# Tile's Liberty, each corner in a session of its own, from the routed tile
+# Tile's Liberty, each corner in a session of its own, from the routed tile.
+# Views, like stages, are redone when their inputs' content changes.
 corner_name_slow := slow_1p08V_125C
 corner_name_typ := typ_1p20V_25C
 corner_name_fast := fast_1p32V_m40C
@@ -161,7 +165,11 @@ corner_name_fast := fast_1p32V_m40C
 corner_cap_slow := 1.12
 corner_cap_typ := 1
 corner_cap_fast := 0.88
-$(TILE_VIEWS)/trk_tile_%.lib: $(B)/trk_tile/final.def flow/run_abstract.tcl scripts/corner_spef.py constraints/trk_tile.func.sdc
+$(TILE_VIEWS)/lib_%.stamp: $(B)/trk_tile/final.def FORCE
+	$(call stamp,$(B)/trk_tile/final.def flow/run_abstract.tcl flow/lib/read.tcl flow/lib/route.tcl $(PLATFORM)/rcx_patterns.rules scripts/corner_spef.py constraints/trk_tile.func.sdc $(call cell_lib,$(corner_name_$*)),$(corner_cap_$*))
+
+.SECONDARY: $(foreach corner,slow typ fast,$(TILE_VIEWS)/lib_$(corner).stamp)
+$(TILE_VIEWS)/trk_tile_%.lib: $(TILE_VIEWS)/lib_%.stamp
 	@mkdir -p $(@D)
 	$(call pnr_env,trk_tile) FLOW_VIEWS=$(TILE_VIEWS) FLOW_VIEW=lib FLOW_CORNER=$* FLOW_CORNER_CAP_FACTOR=$(corner_cap_$*) \
 		FLOW_PYTHON=$(PYTHON) FLOW_CORNER_SPEF=scripts/corner_spef.py FLOW_CORNER_LIBS=$(call cell_lib,$(corner_name_$*)) \
