@@ -40,6 +40,11 @@ MACRO_FAST_LIBS_sunfish_trk := $(SRAM_FAST_LIBS) $(TILE_VIEWS)/trk_tile_fast.lib
 # of each stage's inputs
 MACRO_VIEWS_sunfish_trk := $(MACRO_LEFS_sunfish_trk) $(MACRO_SLOW_LIBS_sunfish_trk) $(MACRO_FAST_LIBS_sunfish_trk)
 
+# Sign-off's RC at each corner: the nominal extraction's capacitance times this
+corner_cap_slow := 1.12
+corner_cap_typ := 1
+corner_cap_fast := 0.88
+
 include tools/tools.mk
 
 FLOW_LIB := flow/plan.tcl $(wildcard flow/lib/*.tcl)
@@ -59,7 +64,8 @@ endef
 pnr_env = FLOW_LEVEL=$(1) FLOW_OUT=$(B)/$(1) FLOW_NETLIST=$(B)/$(1)/synth.v FLOW_SDC=constraints/$(1).func.sdc \
 	FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEF=$(CELL_LEF) FLOW_SLOW_LIB=$(SLOW_LIB) FLOW_FAST_LIB=$(FAST_LIB) \
 	FLOW_MACRO_LEFS="$(MACRO_LEFS_$(1))" FLOW_MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS_$(1))" \
-	FLOW_MACRO_FAST_LIBS="$(MACRO_FAST_LIBS_$(1))"
+	FLOW_MACRO_FAST_LIBS="$(MACRO_FAST_LIBS_$(1))" FLOW_PYTHON=$(PYTHON) FLOW_CORNER_SPEF=scripts/corner_spef.py \
+	FLOW_CORNER_CAP_SLOW=$(corner_cap_slow) FLOW_CORNER_CAP_FAST=$(corner_cap_fast)
 
 # Stages of one level
 define level_rules
@@ -106,7 +112,7 @@ $(B)/$(1)/route.def: $(B)/$(1)/route.stamp
 	@cat $(B)/$(1)/route.figures.tcl
 
 $(B)/$(1)/route_eco.stamp: $(B)/$(1)/route.def FORCE
-	$$(call stamp,$(B)/$(1)/route.def flow/run_route_eco.tcl $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route_eco.tcl $$(MACRO_VIEWS_$(1)))
+	$$(call stamp,$(B)/$(1)/route.def flow/run_route_eco.tcl $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route_eco.tcl scripts/corner_spef.py $$(MACRO_VIEWS_$(1)),$$(corner_cap_slow) $$(corner_cap_fast))
 
 $(B)/$(1)/route_eco.def: $(B)/$(1)/route_eco.stamp
 	$$(call pnr_env,$(1)) $$(call run_pnr,flow/run_route_eco.tcl,$(B)/$(1)/route_eco.log)
@@ -161,10 +167,6 @@ $(eval $(call final_rules,sunfish_trk))
 corner_name_slow := slow_1p08V_125C
 corner_name_typ := typ_1p20V_25C
 corner_name_fast := fast_1p32V_m40C
-# Sign-off's RC at each corner: the nominal extraction's capacitance times this
-corner_cap_slow := 1.12
-corner_cap_typ := 1
-corner_cap_fast := 0.88
 $(TILE_VIEWS)/lib_%.stamp: $(B)/trk_tile/final.def FORCE
 	$(call stamp,$(B)/trk_tile/final.def flow/run_abstract.tcl flow/lib/read.tcl flow/lib/route.tcl $(PLATFORM)/rcx_patterns.rules scripts/corner_spef.py constraints/trk_tile.func.sdc $(call cell_lib,$(corner_name_$*)),$(corner_cap_$*))
 

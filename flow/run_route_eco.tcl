@@ -17,6 +17,7 @@ source $flow_dir/$level/route_eco.tcl
 
 save_stage route_eco
 extract_routed route_eco
+read_signoff_parasitics route_eco
 report_stage route_eco
 report_routed route_eco
 check_gates route_eco

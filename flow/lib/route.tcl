@@ -12,6 +12,16 @@ proc extract_routed {name} {
     read_spef $::out/$name.spef
 }
 
+# Sign-off times the slow corner at max RC and the fast one at min RC, the
+# nominal extraction's capacitance times each corner's factor
+proc read_signoff_parasitics {name} {
+    foreach corner {slow fast} {
+        set factor $::env(FLOW_CORNER_CAP_[string toupper $corner])
+        exec $::env(FLOW_PYTHON) $::env(FLOW_CORNER_SPEF) $::out/$name.spef $::out/$name.$corner.spef $factor
+        read_spef -corner $corner $::out/$name.$corner.spef
+    }
+}
+
 proc report_routed {name} {
     set file $::out/$name
     detailed_route -check_only -output_drc $file.drc.rpt

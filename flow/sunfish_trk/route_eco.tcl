@@ -4,6 +4,7 @@ route_setup
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 extract_routed route
+read_signoff_parasitics route
 
 # New and resized cells need room, so the fill goes and comes back after
 remove_fillers
@@ -29,8 +30,6 @@ set box [[[lindex $stages 0] getInst] getBBox]
 $delay setLocation [$box xMin] [$box yMin]
 $delay setPlacementStatus PLACED
 
-# Sign-off extracts the slow corner with 12% more capacitance than the flow's
-# nominal rules, so setup is repaired with a margin for it
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
