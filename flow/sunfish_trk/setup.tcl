@@ -75,6 +75,6 @@ set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Routed ECO
-set eco_setup_margin 0.05
+set eco_setup_margin 0.15
 set reset_sync_stages {u_reset.u_release.first_stage$_DFF_PN0_ u_reset.u_release.q$_DFF_PN0_}
 set reset_sync_delay sg13g2_dlygate4sd3_1
