@@ -11,6 +11,9 @@ synth = "build/flow/sunfish_trk/synth.v"
 def = "build/flow/sunfish_trk/final.def"
 gds = "build/flow/sunfish_trk/final.gds"
 
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sunfish_trk.func.sdc"]

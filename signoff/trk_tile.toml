@@ -10,6 +10,9 @@ synth = "build/flow/trk_tile/synth.v"
 def = "build/flow/trk_tile/final.def"
 gds = "build/flow/trk_tile/final.gds"
 
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trk_tile.func.sdc"]
