@@ -80,7 +80,9 @@ fast corner a ``sg13g2_dfrbpq_1`` gives 0.10 ns. Two things can make our
 capturing clock later than the neighbour's launching clock:
 
 * the top may clock two neighbouring tiles up to 0.10 ns apart (this is the
-  allowance that the top's clock tree must meet between neighbours), and
+  allowance that the top's clock tree must meet between neighbours; its
+  branches are symmetric by construction, and ``make own-targets`` checks
+  the allowance at every corner), and
 * 5% OCV on the part of the top's tree that the two tiles do not share,
   about 0.8 ns of branches at the fast corner, which is 0.04 ns.
 

@@ -37,12 +37,15 @@ First review
        lost; in shift the reset register was a scan flop and reset the
        tiles.
      - high
-     - One register releases the top and drives the tiles' reset pins. In
-       test mode a multiplexer after it passes ``rst_n`` straight through.
+     - One register releases the top and drives the tiles' reset pins,
+       through a placed buffer tree and a net of the tiles' own. In test
+       mode a multiplexer after it passes ``rst_n`` straight through.
      - ``resets``: accesses right after each reset ends. The project's
        four-state check (``make own-reset``): a ring write and samples in the
        first cycles after release, no unknown output. The scan check
        (``make own-scan``): all 16 chains shifted with a random pattern.
+       Sign-off's recovery and removal at every corner on the release of
+       run R17, with no clock-tap ECO.
    * - R3
      - A reset of one side of the ring handshake applied a write twice or
        changed a register nobody wrote.
@@ -105,12 +108,15 @@ First review
    * - R10
      - Hold between neighbouring tiles failed with nowhere to add delay.
      - high
-     - A designed hold delay on the tile's west inputs, and west and east pin
-       registers within 0.1 ns.
-     - ``make own-flat``: flat hold at the fast corner with OCV on all 560
-       tile-to-tile nets of the routed levels (+0.333 ns), and
-       ``make own-models``: the tile's models within 11 ps of flat, each
-       corner at sign-off's RC (run R16).
+     - A designed hold delay on the tile's west inputs, west and east pin
+       registers within 0.1 ns, and a top clock branch a row that clocks
+       neighbouring tiles within the tile budget's 0.10 ns.
+     - ``make own-targets``: each tile's clock-pin arrival at every corner,
+       chain neighbours at most 0.025 ns apart (run R17, against 0.343 ns
+       in R16). ``make own-flat``: flat hold at the fast corner with OCV on
+       all 560 tile-to-tile nets of the routed levels (+0.459 ns in R17),
+       and ``make own-models``: the tile's models within 10 ps of flat, each
+       corner at sign-off's RC (run R17).
    * - R11
      - A registered ``meas_ready`` lost or repeated words.
      - high
@@ -124,9 +130,9 @@ First review
      - medium
      - The SRAM clock offset is sized from the worst input hold at the real
        slew, read paths use 5.6 ns, and the bit masks are tied.
-     - Sign-off timing of the routed top (runs R10 and R16): setup and hold
-       on every SRAM pin at every corner, with the SRAM clocks 0.86 to
-       0.99 ns ahead of the registers' mean in run R16.
+     - Sign-off timing of the routed top (runs R10, R16 and R17): setup and
+       hold on every SRAM pin at every corner, with the SRAM clocks 0.85 to
+       1.16 ns ahead of the registers' mean in run R17.
    * - R13
      - Margins were too narrow for the chains beside the tiles.
      - medium

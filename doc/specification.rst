@@ -175,8 +175,24 @@ runs on ``ring_clk``. The two clocks are asynchronous. Every crossing goes
 through a two-stage synchronizer on a handshake line or a reset, and data
 crosses only while held stable by the handshake.
 
-The top's clock tree balances the tiles' clock pins against the top's
-registers, allowing for the tile's own insertion delay from its timing model.
+The top's registers are clocked by the tree builder's tree, which starts
+behind a short chain of buffers at the ``clk`` port. The six tiles' clock pins
+are not on that tree. Each row of tiles has a branch of its own, built by
+script from the pins' positions so that every tile of the row sees the same
+buffers and the same wire lengths. In the upper row, whose pins face the north
+strip, a root in line with the middle tile drives an arm halfway to each tile
+and each arm a leaf buffer beside its tile's pin (the middle tile's arm stands
+beside the west arm and its wire runs back the same distance). The lower row's
+pins face the SRAM band, where only the mouths of the two channels hold
+rows. The mouths stand halfway between neighbouring pins, so each tile is
+driven from the mouth nearest its pin over half a tile pitch of wire, and each
+mouth is fed down its channel from the north strip. Each branch is fed by a
+tap on the chain or the tree, chosen on a global route so that the tiles'
+pins arrive at the registers' mean arrival less the tile's own insertion
+delay, and the tiles' registers are clocked with the top's. Neighbouring tiles
+must be clocked within 0.10 ns of each other, which is the allowance in the
+tile's hold budget.
+
 The SRAM clock pins are driven from an earlier branch, because at the slow
 corner the SRAMs need up to 1.2 ns of hold on their address and data inputs
 (1.4 ns at slow input slews) and give read data up to 5.6 ns after the clock.
@@ -184,13 +200,15 @@ The offset is sized from the worst input hold at the real clock slew and is
 reported apart from the register skew. Each SRAM clock pin has a buffer of its
 own beside it, fed by a tap buffer placed beside the driver of the tree net
 that it taps, so the long wire to the SRAM hangs on the SRAM's own branch and
-the common nets of the tree, which also feed tiles and registers, take only
-one short extra load.
+the common nets of the tree take only one short extra load.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. The top releases its own units from the same
 register that drives the tiles' reset pins, so the whole ``clk`` domain leaves
-reset in one cycle. A reset must last three ``ring_clk`` periods plus three
+reset in one cycle. That register reaches over 3,000 loads across the die, so
+its net is built as a tree at placement: the loads are split at the median of
+the longer side into groups of eight, level by level, with a buffer at the
+middle of each group, and the tiles' reset pins have a net of their own. A reset must last three ``ring_clk`` periods plus three
 ``clk`` periods (82.06 ns), so that each side's synchronizers and the other
 side's view of its ready level have changed before it ends.
 
