@@ -55,24 +55,175 @@ The state of each view (built, signed off or not) is given in the README.
 Placement in the chip
 ---------------------
 
-The block is a rectangle of 2:1 aspect ratio. Samples enter on the west edge,
-the measurement port is on the east edge, and the ring, clocks, resets and
-scan ports are on the south edge. The block routes signals on Metal1 to
-Metal5 and brings its supplies in on TopMetal1 and TopMetal2 straps over the
-whole area, so the chip's grid connects to it from TopMetal2. The block takes
-1.5% of static IR drop a rail, and the chip's grid must keep its own share
-to 1.5%.
+The block is a rectangle of 4,231.68 by 2,115.96 um (2:1). Samples enter on
+the west edge, the measurement port is on the east edge, and the ring,
+clocks, resets and scan ports are on the south edge. The block routes
+signals on Metal1 to Metal5. Every pin is a Metal2 or Metal3 rectangle on
+the die's edge, as the LEF gives it (figures from ``make handoff`` on the
+build of run R17, in um from the lower left corner):
 
-The GDS of both levels holds filler cells but no metal or active fill. The
-block's DRC was run without the density rules, so the chip's fill must bring
-every layer within them over the block's area, the tiles included.
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Span along the edge
+   * - ``sample_*``
+     - west
+     - Metal3
+     - 13
+     - y 309.81 to 370.59
+   * - ``meas_*``
+     - east
+     - Metal3
+     - 67
+     - y 173.73 to 506.67
+   * - ``ring_*``
+     - south
+     - Metal2
+     - 34
+     - x 2,929.29 to 3,246.39
+   * - ``clk``, ``ring_clk``
+     - south
+     - Metal2
+     - 2
+     - x 2,900.49 to 2,910.39
+   * - ``rst_n``, ``ring_rst_n``
+     - south
+     - Metal2
+     - 2
+     - x 2,890.89 to 2,919.99
+   * - ``test_mode``
+     - south
+     - Metal2
+     - 1
+     - x 2,881.29 to 2,881.59
+   * - ``scan_*``
+     - south
+     - Metal2
+     - 33
+     - x 21.93 to 4,210.71
+
+Power
+-----
+
+The block brings its supplies in on TopMetal1 straps (4 um wide) and
+TopMetal2 straps (5 um wide), each on a 50 um pitch with VDD and VSS
+alternating 25 um apart, over the whole area. The TopMetal2 straps run east
+to west and end on the west and east edges, VDD at y = 52.56 + 50k um and
+VSS at y = 27.56 + 50k um. The chip's grid must join every strap at both
+ends, which is how sign-off feeds the block. The block's own static IR drop
+is 0.60% (VDD) and 0.57% (VSS) in run R17, the six tiles' current included, against the 1.5% a rail that
+the block is allowed, and the chip's grid must keep its own share to 1.5%.
+
+Antennas
+--------
+
+The LEF gives antenna figures for every signal pin: gate area on each of the
+53 inputs (11 of them with a diffusion area too) and diffusion area on each
+of the 99 outputs, with the partial metal and cut areas of the block's own
+wires. The chip's router can therefore check the nets that it brings to the
+block. The abstract does not carry the block's own wires: its obstructions
+cover Metal1 to TopMetal2 over the whole outline, so the chip routes nothing
+over the block.
+
+Fill and density
+----------------
+
+The GDS of both levels is filled, and sign-off ran the kit's density rules
+at both levels (run R17). The block's own fill is drawn in its top cell: the
+kit's filler gives the TopMetal1 and TopMetal2 fill, and the project's own
+fill gives Activ and Metal1 to Metal5 around the cells, tiles and SRAMs,
+with the kit's fill spacings. The tile is filled on Activ and Metal1 to
+Metal5 at its own level. Densities after fill, for the tile from sign-off's
+density deck (run R17) and for the top from the fill step's own measure of
+the same build (TopMetal1 from the kit's filler alone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ``trk_tile``
+     - ``sunfish_trk``
+     - Kit's range
+   * - Activ
+     - 36.4%
+     - 36.4%
+     - 35 to 55%
+   * - GatPoly (not filled)
+     - 22.2%
+     - not measured by the fill step
+     - at least 15%
+   * - Metal1 to Metal5
+     - 36.7 to 51.5%
+     - 46.9 to 49.6%
+     - 35 to 60%
+   * - TopMetal1
+     - 0 (drawn by the top)
+     - 28.9%
+     - 25 to 70%
+   * - TopMetal2
+     - 0 (drawn by the top)
+     - 46.8%
+     - 25 to 70%
+
+The tile draws no TopMetal, so its own run fails the kit's global TopMetal
+minimum. This is listed as open in the README. The chip's fill must keep out
+of the block's outline, which the abstract's obstructions already cover.
 
 Timing budgets
 --------------
 
-The block's port budgets count from the mean clock arrival at its port
-registers, so the chip's clock tree must give the neighbours the same
-insertion delay as this block (its figure is in the README).
+The block's port budgets count from the clock's arrival at its registers,
+so the chip's clock tree must give the neighbours the same insertion delay
+as this block. The table gives it from each clock port, as the mean arrival
+at the registers that launch or capture that clock's ports, and as the
+arrival at the register near the mean of all the top's registers from which
+the SDC files count their port delays (``make handoff`` on the build of run
+R17, with each corner's SPEF and the tile's view at that corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean at the port registers (ns)
+     - Their spread (ns)
+     - SDC reference register (ns)
+   * - ``clk``
+     - slow
+     - 2.356
+     - 2.313 to 2.417
+     - 2.404
+   * - ``clk``
+     - typical
+     - 1.487
+     - 1.450 to 1.517
+     - 1.512
+   * - ``clk``
+     - fast
+     - 0.994
+     - 0.964 to 1.005
+     - 1.005
+   * - ``ring_clk``
+     - slow
+     - 0.552
+     - 0.542 to 0.555
+     - 0.555
+   * - ``ring_clk``
+     - typical
+     - 0.349
+     - 0.344 to 0.351
+     - 0.350
+   * - ``ring_clk``
+     - fast
+     - 0.238
+     - 0.235 to 0.239
+     - 0.237
+
+The port budgets outside the block are:
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +257,22 @@ the block through its own synchronizer. The two resets may be asserted
 independently: a reset of the ring alone leaves tracking running, and a reset
 of ``clk`` alone leaves the ring node answering retry until the block is back.
 
+The reset sequence is:
+
+1. Assert ``rst_n`` and ``ring_rst_n`` low, in any order, with ``test_mode``
+   low. Every register of the domain is reset at once, without a clock.
+2. Keep each low for at least 82.06 ns (three ``ring_clk`` periods plus three
+   ``clk`` periods), with both clocks running, so that each side's
+   synchronizers and the other side's view of its ready level have changed.
+3. Release them. Each domain leaves reset on the second rising edge of its own
+   clock after the release, the whole ``clk`` domain, tiles included, in the
+   same cycle.
+4. Until the ``clk`` side is out of reset, the ring node answers retry to
+   every access.
+
+In test mode (``test_mode`` high) the resets bypass their synchronizers and
+reach every register directly.
+
 Software start-up
 -----------------
 
@@ -131,4 +298,34 @@ The block has 16 scan chains, selected by ``scan_en`` with ``test_mode`` at
 the top's ``clk`` registers and chain 15 through its ``ring_clk`` registers.
 In test mode the resets bypass their synchronizers, so shifting never resets
 a register, and every clock gate is open while ``scan_en`` is high. The
-chain lengths are given in the README once the layout is stitched.
+chains of the routed block (run R17) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+     - Through
+   * - 0 to 11
+     - ``clk``
+     - 2,274
+     - the tiles, two chains a tile (chain ``2n`` and ``2n + 1`` in
+       ``u_tile_n``)
+   * - 12 and 13
+     - ``clk``
+     - 1,410
+     - the top's registers
+   * - 14
+     - ``clk``
+     - 1,409
+     - the top's registers
+   * - 15
+     - ``ring_clk``
+     - 137
+     - the ring node
+
+The 16 chains hold 31,654 flops, every register of the block. A pattern
+shifted in on ``scan_in[i]`` appears on ``scan_out[i]`` after as many shift
+clocks as the chain holds flops; ``make own-scan`` shifts a random pattern
+through all 16 chains of the routed netlists.

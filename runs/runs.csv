@@ -42,3 +42,9 @@ R16,sunfish_trk,1,bd4a659,grt,0.330,0.000,0.062,0,,5082118,30676,final congestio
 R16,sunfish_trk,1,bd4a659,route,0.387,0.000,0.046,0,0,5082194,30690,detailed route with fill; 0 router and antenna violations
 R16,sunfish_trk,1,bd4a659,route_eco,0.387,0.000,0.071,0,0,5082323,30706,routed ECO: reset release clocked three tree levels up; flow figures at nominal RC
 R16,sunfish_trk,1,bd4a659,signoff,0.298,0.000,0.065,0,0,5082323,30706,SIGNOFF PASS on the clean rebuild; IR 0.60% and 254.3 mW with the tiles counted
+R17,trk_tile,1,bd4a659,signoff,0.353,0.000,0.045,,0,383983,14422,SIGNOFF OPEN: only the global TopMetal1/TopMetal2 density (the tile draws no TopMetal); LVS clean; filled
+R17,sunfish_trk,1,bd4a659,cts,0.321,0.000,0.061,,,5079051,29530,tile clock branches symmetric by construction; five-buffer chain ahead of the registers' tree
+R17,sunfish_trk,1,bd4a659,grt,0.335,0.000,0.060,1,,5084224,30281,reset release as a median-split tree; one Metal2 track over on one edge in the last incremental report
+R17,sunfish_trk,1,bd4a659,route,0.184,0.000,0.038,0,0,5084290,30293,0 router and antenna violations
+R17,sunfish_trk,1,bd4a659,route_eco,0.163,0.000,0.075,0,0,5084322,30295,repaired at sign-off's RC; no clock tap on the release
+R17,sunfish_trk,1,bd4a659,signoff,0.113,0.000,0.072,0,,5084322,30295,every check but drc: lvs inside/trk_tile and levels open behind the tile's TopMetal density; IR 0.60%; 252.7 mW
