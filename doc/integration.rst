@@ -115,8 +115,9 @@ alternating 25 um apart, over the whole area. The TopMetal2 straps run east
 to west and end on the west and east edges, VDD at y = 52.56 + 50k um and
 VSS at y = 27.56 + 50k um. The chip's grid must join every strap at both
 ends, which is how sign-off feeds the block. The block's own static IR drop
-is 0.60% (VDD) and 0.57% (VSS) in run R17, the six tiles' current included, against the 1.5% a rail that
-the block is allowed, and the chip's grid must keep its own share to 1.5%.
+is 0.60% (VDD) and 0.57% (VSS) in run R17, the six tiles' current
+included, against the 1.5% a rail that the block is allowed, and the chip's
+grid must keep its own share to 1.5%.
 
 Antennas
 --------
@@ -133,13 +134,12 @@ Fill and density
 ----------------
 
 The GDS of both levels is filled, and sign-off ran the kit's density rules
-at both levels (run R17). The block's own fill is drawn in its top cell: the
-kit's filler gives the TopMetal1 and TopMetal2 fill, and the project's own
+at both levels (runs R17 and R18). The block's own fill is drawn in its top
+cell: the kit's filler gives the TopMetal1 and TopMetal2 fill, and the project's own
 fill gives Activ and Metal1 to Metal5 around the cells, tiles and SRAMs,
 with the kit's fill spacings. The tile is filled on Activ and Metal1 to
-Metal5 at its own level. Densities after fill, for the tile from sign-off's
-density deck (run R17) and for the top from the fill step's own measure of
-the same build (TopMetal1 from the kit's filler alone):
+Metal5 at its own level. Densities after fill, from sign-off's density deck
+(run R18):
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +154,7 @@ the same build (TopMetal1 from the kit's filler alone):
      - 35 to 55%
    * - GatPoly (not filled)
      - 22.2%
-     - not measured by the fill step
+     - 25.1%
      - at least 15%
    * - Metal1 to Metal5
      - 36.7 to 51.5%
@@ -169,8 +169,9 @@ the same build (TopMetal1 from the kit's filler alone):
      - 46.8%
      - 25 to 70%
 
-The tile draws no TopMetal, so its own run fails the kit's global TopMetal
-minimum. This is listed as open in the README. The chip's fill must keep out
+The block's DRC with the density rules, local windows included, passed in
+run R18. The tile draws no TopMetal, so its own run fails the kit's global
+TopMetal minimum. This is listed as open in the README. The chip's fill must keep out
 of the block's outline, which the abstract's obstructions already cover.
 
 Timing budgets

@@ -48,3 +48,5 @@ R17,sunfish_trk,1,bd4a659,grt,0.335,0.000,0.060,1,,5084224,30281,reset release a
 R17,sunfish_trk,1,bd4a659,route,0.184,0.000,0.038,0,0,5084290,30293,0 router and antenna violations
 R17,sunfish_trk,1,bd4a659,route_eco,0.163,0.000,0.075,0,0,5084322,30295,repaired at sign-off's RC; no clock tap on the release
 R17,sunfish_trk,1,bd4a659,signoff,0.113,0.000,0.072,0,,5084322,30295,every check but drc: lvs inside/trk_tile and levels open behind the tile's TopMetal density; IR 0.60%; 252.7 mW
+R18,trk_tile,1,bd4a659,signoff,0.353,0.000,0.045,,2,383983,14422,release 1.0: clean make signoff with the release bars; fails only the pending TopMetal1/TopMetal2 density
+R18,sunfish_trk,1,bd4a659,signoff,0.113,0.000,0.072,,0,5084322,30295,release 1.0: filled top DRC with density passes; fails only the pending lvs inside/trk_tile and levels; every figure equal to R17
