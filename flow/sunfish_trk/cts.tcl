@@ -19,6 +19,33 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock figures that the tile and SRAM branches share, at the slow corner
+proc clock_pin {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc late_arrival {pin} {
+    get_property $pin arrival_max_rise
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# Mean arrival at the registers of clk; the tiles' and SRAMs' clock pins are
+# left out
+proc register_mean {} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"] {
+        if {![string match */CLK [get_full_name $pin]]} continue
+        set total [expr {$total + [late_arrival $pin]}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
 source $flow_dir/$level/tile_clock.tcl
 source $flow_dir/$level/sram_clock.tcl
 

@@ -20,24 +20,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc sram_pin {iterm} {
-    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc sram_late_arrival {pin} {
-    get_property $pin arrival_max_rise
-}
-
-# Mean arrival at the registers of clk, at the slow corner; the tiles' and
-# SRAMs' clock pins are left out
-set total 0.0
-set count 0
-foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"] {
-    if {![string match */CLK [get_full_name $pin]]} continue
-    set total [expr {$total + [sram_late_arrival $pin]}]
-    incr count
-}
-set register_mean [expr {$total / $count}]
+set register_mean [register_mean]
 
 # Worst hold of any SRAM input at the slow corner, with the slews of this tree
 set sram_inputs {}
@@ -63,12 +46,9 @@ proc sram_branch {iterm} {
     set branch {}
     set net [$iterm getNet]
     while {$net ne "NULL"} {
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver $other }
-        }
+        set driver [driver_of $net]
         if {$driver eq ""} break
-        lappend branch [list $net [sram_late_arrival [sram_pin $driver]]]
+        lappend branch [list $net [late_arrival [clock_pin $driver]]]
         set input [[$driver getInst] findITerm A]
         if {$input eq "NULL"} break
         set net [$input getNet]
@@ -78,10 +58,9 @@ proc sram_branch {iterm} {
 
 # The driver's place of a net of the tree
 proc net_driver_location {net} {
-    foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} { return [[$other getInst] getLocation] }
-    }
-    error "clock net [$net getName] has no driver"
+    set driver [driver_of $net]
+    if {$driver eq ""} { error "clock net [$net getName] has no driver" }
+    [$driver getInst] getLocation
 }
 
 # Each pin gets a buffer of its own beside it, fed through a tap buffer beside
@@ -125,7 +104,7 @@ for {set round 0} {$round < 4} {incr round} {
     set next {}
     foreach entry $taps {
         lassign $entry iterm tap branch level
-        if {[sram_late_arrival [sram_pin $iterm]] > $target + $sram_offset_tolerance && $level < [llength $branch] - 1} {
+        if {[late_arrival [clock_pin $iterm]] > $target + $sram_offset_tolerance && $level < [llength $branch] - 1} {
             incr level
             [$tap findITerm A] disconnect
             [$tap findITerm A] connect [lindex $branch $level 0]
@@ -146,8 +125,8 @@ puts $channel [format "registers of clk, mean arrival at slow: %.3f ns" $registe
 puts $channel [format "worst SRAM input hold at slow: %.3f ns, offset asked: %.3f ns" $worst_hold $sram_offset]
 puts $channel "pin arrival_slow_ns offset_ns slew_ns"
 foreach iterm $sram_clock_pins {
-    set pin [sram_pin $iterm]
-    set arrival [sram_late_arrival $pin]
+    set pin [clock_pin $iterm]
+    set arrival [late_arrival $pin]
     puts $channel [format "%s %.3f %.3f %.3f" [get_full_name $pin] $arrival [expr {$register_mean - $arrival}] [get_property $pin slew_max]]
 }
 close $channel

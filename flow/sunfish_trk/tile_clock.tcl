@@ -13,14 +13,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc tile_pin {iterm} {
-    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc late_arrival {pin} {
-    get_property $pin arrival_max_rise
-}
-
 proc place_buffer {master name x y} {
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
@@ -168,8 +160,8 @@ foreach y [lsort -integer [dict keys $rows]] {
     } else {
         # Pins on the south edge face the SRAM band, where only the channels'
         # mouths hold rows. The mouths stand halfway between neighbouring pins,
-        # so each tile's leaf stands in the mouth nearest its pin, and every leaf wire is half a tile pitch long.
-        # Each mouth is fed down its channel from the north strip, by a feed
+        # so each tile's leaf stands in the mouth nearest its pin, and every
+        # leaf wire is half a tile pitch long. Each mouth is fed down its channel from the north strip, by a feed
         # buffer above the channel, and the feeds by a root in line with the
         # middle tile.
         set channels {}
@@ -213,27 +205,23 @@ global_connect
 detailed_placement
 routed_estimate
 
+# The branch's figures: target, mean and each tile's arrival, and the slew
+proc measure_branch {branch} {
+    lassign $branch row_index root tap iterms
+    set arrivals [lmap iterm $iterms { late_arrival [clock_pin $iterm] }]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set slew [get_property [clock_pin [lindex $iterms 0]] slew_max]
+    set target [expr {$::register_mean - [tile_insertion $slew]}]
+    list $row_index $target $mean $arrivals $slew [[[$tap findITerm A] getNet] getName]
+}
+
 # The registers' tree starts behind a chain of buffers at the port, long
 # enough that the slowest row, tapped at the port, still clocks its registers
 # no later than the top's
-proc register_mean {} {
-    set total 0.0
-    set count 0
-    foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"] {
-        if {![string match */CLK [get_full_name $pin]]} continue
-        set total [expr {$total + [late_arrival $pin]}]
-        incr count
-    }
-    expr {$total / $count}
-}
-proc row_arrival {branch} {
-    lassign $branch row_index root tap iterms
-    set arrivals [lmap iterm $iterms { late_arrival [tile_pin $iterm] }]
-    list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [get_property [tile_pin [lindex $iterms 0]] slew_max]
-}
+set register_mean [register_mean]
 set latest 0.0
 foreach branch $branches {
-    lassign [row_arrival $branch] mean slew
+    lassign [measure_branch $branch] row_index target mean arrivals slew
     set latest [expr {max($latest, $mean + [tile_insertion $slew])}]
 }
 set taps [lmap branch $branches { lindex $branch 2 }]
@@ -260,12 +248,6 @@ puts [format "tile clock: %d buffers ahead of the registers' tree, registers at 
 
 # Nets of the tree of clk that can take the tap: driven by a buffer of the
 # tree, with room under the fanout limit
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
 proc from_clock_root {net} {
     while {[set driver [driver_of $net]] ne ""} {
         set input [[$driver getInst] findITerm A]
@@ -284,16 +266,6 @@ proc tree_nets {} {
         lappend nets [list $net $driver]
     }
     return $nets
-}
-
-# The branch's figures: target, mean and each tile's arrival, and the slew
-proc measure_branch {branch} {
-    lassign $branch row_index root tap iterms
-    set arrivals [lmap iterm $iterms { late_arrival [tile_pin $iterm] }]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set slew [get_property [tile_pin [lindex $iterms 0]] slew_max]
-    set target [expr {$::register_mean - [tile_insertion $slew]}]
-    list $row_index $target $mean $arrivals $slew [[[$tap findITerm A] getNet] getName]
 }
 
 # Each round measures the branch's own delay, from the tap's input to the mean
