@@ -9,6 +9,12 @@ bars take no pending row as open, so each pending item fails here. The clone
 stood outside the project's usual place, so ``lock`` had nothing to compare
 (N/A); the lock passed in R17 on the same files.
 
+A first attempt on commit ``89190d2`` (R18x) ran ``make signoff
+SIGNOFF_FLAGS="--release --record"``. Sign-off refused it at once (``SIGNOFF
+ERROR: CI and releases compare figures with the record; write it in a run of
+your own``) and it was stopped. The record was then written by the R17 runs,
+and R18 ran with the release bars alone.
+
 Every built file equals R17's: the filled GDS and the final DEF of the top,
 and the tile's GDS, LEF and Liberty have the same SHA-256 sums, and the
 record check found every main figure equal.

@@ -50,3 +50,4 @@ R17,sunfish_trk,1,bd4a659,route_eco,0.163,0.000,0.075,0,0,5084322,30295,repaired
 R17,sunfish_trk,1,bd4a659,signoff,0.113,0.000,0.072,0,,5084322,30295,every check but drc: lvs inside/trk_tile and levels open behind the tile's TopMetal density; IR 0.60%; 252.7 mW
 R18,trk_tile,1,bd4a659,signoff,0.353,0.000,0.045,,2,383983,14422,release 1.0: clean make signoff with the release bars; fails only the pending TopMetal1/TopMetal2 density
 R18,sunfish_trk,1,bd4a659,signoff,0.113,0.000,0.072,,0,5084322,30295,release 1.0: filled top DRC with density passes; fails only the pending lvs inside/trk_tile and levels; every figure equal to R17
+R18x,trk_tile,1,bd4a659,signoff,,,,,,,,release and record in one run refused by sign-off (SIGNOFF ERROR); stopped, record written in R17 instead
