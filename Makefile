@@ -139,19 +139,16 @@ FINAL_sunfish_trk ?= route_eco
 GDS_trk_tile := $(PLATFORM)/gds/sg13g2_stdcell.gds
 GDS_sunfish_trk := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds) $(B)/trk_tile/final.gds
 
-# Fill of each level's merged GDS, in its top cell. The kit's filler serves only
-# the top's TopMetal layers. Its metal pattern left Metal2 at 13% in the tile and
-# four of the top's five metals at 30 to 34%, and its Activ step added nothing in
-# the tile and took 22 minutes and 22 GB on the top for 33.9% (35% needed), so
-# own fill takes those layers. It also tops up the kit's TopMetal2, which the kit
-# left at 22% (25% needed). The tile has no TopMetal fill, because the top's
-# straps cross each tile column at another offset.
-KIT_FILLER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py
-KIT_FILL_sunfish_trk := topmetal
-FILL_trk_tile := Activ Metal1 Metal2 Metal3 Metal4 Metal5
-FILL_sunfish_trk := Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal2
+# Fill of each level's merged GDS, in its top cell, by our own script. The kit's
+# filler works only inside a seal ring, left Metal2 at 13% in the tile and four of
+# the top's five metals at 30 to 34%, and took 22 minutes and 22 GB for the top's
+# Activ, which it left at 33.9% (35% needed). The tile's TopMetal fill keeps clear
+# of the places where the top's straps will cross it (flow/top_straps.tcl), and
+# the top's fill stays outside the tiles.
+FILL_trk_tile := Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+FILL_sunfish_trk := Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 FILL_MACROS_sunfish_trk := trk_tile $(SRAMS)
-kit_fill = $(if $(KIT_FILL_$(1)),$(B)/$(1)/kit_fill.gds)
+FILL_STRAPS_trk_tile := $(B)/trk_tile/top_straps.txt
 
 define final_rules
 $(B)/$(1)/final.stamp: $(B)/$(1)/$$(FINAL_$(1)).def FORCE
@@ -160,23 +157,21 @@ $(B)/$(1)/final.stamp: $(B)/$(1)/$$(FINAL_$(1)).def FORCE
 $(B)/$(1)/final.def $(B)/$(1)/final.odb $(B)/$(1)/final.v $(B)/$(1)/final.sdc $(B)/$(1)/final.spef &: $(B)/$(1)/final.stamp
 	$$(call pnr_env,$(1)) FLOW_STAGE=$$(FINAL_$(1)) $$(call run_pnr,flow/run_final.tcl,$(B)/$(1)/final.log)
 
-$(B)/$(1)/merged.gds: $(B)/$(1)/final.def flow/merge_gds.py $$(GDS_$(1))
+$(B)/$(1)/merged.stamp: $(B)/$(1)/final.def $$(GDS_$(1)) FORCE
+	$$(call stamp,$(B)/$(1)/final.def flow/merge_gds.py $$(GDS_$(1)) $(PLATFORM)/sg13g2.lyt $(TECH_LEF) $(CELL_LEF) $$(MACRO_LEFS_$(1)))
+
+$(B)/$(1)/merged.gds: $(B)/$(1)/merged.stamp
 	klayout -zz -r flow/merge_gds.py -rd def_file=$(B)/$(1)/final.def -rd lyt=$(PLATFORM)/sg13g2.lyt \
 		-rd lefs="$(TECH_LEF) $(CELL_LEF) $$(MACRO_LEFS_$(1))" -rd gds="$$(GDS_$(1))" -rd out=$$@ \
 		> $(B)/$(1)/gds.log 2>&1 || (tail -n 20 $(B)/$(1)/gds.log; exit 1)
 	@tail -n 1 $(B)/$(1)/gds.log
 
-# The kit's filler, on a scratch copy with the seal ring that it needs, drawn
-# 3 um (the TopMetal fill space) inside the die's edge
-$(B)/$(1)/kit_fill.gds: $(B)/$(1)/merged.gds flow/fill_frame.py $(KIT_FILLER)
-	klayout -zz -r flow/fill_frame.py -rd gds=$(B)/$(1)/merged.gds -rd out=$(B)/$(1)/kit_frame.gds -rd margin=3
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r $(KIT_FILLER) \
-		-rd output_file=$$@ $$(addprefix -rd no_,$$(filter-out $$(KIT_FILL_$(1)),activ metal topmetal)) \
-		$(B)/$(1)/kit_frame.gds > $(B)/$(1)/kit_fill.log 2>&1 || (tail -n 20 $(B)/$(1)/kit_fill.log; exit 1)
+$(B)/$(1)/fill.stamp: $(B)/$(1)/merged.gds $$(FILL_STRAPS_$(1)) FORCE
+	$$(call stamp,$(B)/$(1)/merged.gds flow/fill_gds.py $$(FILL_STRAPS_$(1)),$$(FILL_$(1)) / $$(FILL_MACROS_$(1)))
 
-$(B)/$(1)/final.gds: $(B)/$(1)/merged.gds flow/fill_gds.py $$(call kit_fill,$(1))
+$(B)/$(1)/final.gds: $(B)/$(1)/fill.stamp
 	klayout -zz -r flow/fill_gds.py -rd gds=$(B)/$(1)/merged.gds -rd out=$$@ -rd layers="$$(FILL_$(1))" \
-		-rd macros="$$(FILL_MACROS_$(1))" -rd kit=$$(call kit_fill,$(1)) \
+		-rd macros="$$(FILL_MACROS_$(1))" -rd straps=$$(FILL_STRAPS_$(1)) \
 		> $(B)/$(1)/fill.log 2>&1 || (tail -n 20 $(B)/$(1)/fill.log; exit 1)
 	@grep "^fill:" $(B)/$(1)/fill.log
 
@@ -189,6 +184,13 @@ $(B)/$(1)/views/$(1).lef: $(B)/$(1)/views/lef.stamp
 	$$(call pnr_env,$(1)) FLOW_VIEWS=$(B)/$(1)/views FLOW_VIEW=lef $$(call run_pnr,flow/run_abstract.tcl,$(B)/$(1)/views/lef.log)
 endef
 $(eval $(call final_rules,trk_tile))
+
+$(B)/trk_tile/top_straps.stamp: $(B)/trk_tile/final.def FORCE
+	$(call stamp,$(B)/trk_tile/final.def flow/top_straps.tcl flow/plan.tcl)
+
+$(B)/trk_tile/top_straps.txt: $(B)/trk_tile/top_straps.stamp
+	STRAPS_DEF=$(B)/trk_tile/final.def STRAPS_OUT=$@ $(call run_openroad,flow/top_straps.tcl) > /dev/null
+	@cat $@
 $(eval $(call final_rules,sunfish_trk))
 
 # Tile's Liberty, each corner in a session of its own, from the routed tile.

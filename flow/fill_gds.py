@@ -1,9 +1,8 @@
 # Fill of a level's merged GDS, drawn in its top cell. Run by klayout -zz -r with
-# -rd gds, out, layers (own fill), macros (hard macros of the level) and kit (the
-# kit filler's output, whose fill cells are taken over; empty for none).
+# -rd gds, out, layers, macros (hard macros of the level) and straps (the level
+# above's straps to keep clear of; empty for none).
 #
-# Own fill serves the layers on which the kit's filler falls short of the density
-# rules. The free area of a layer is cut by a grid of slits into pieces no wider
+# The free area of a layer is cut by a grid of slits into pieces no wider
 # than the largest fill shape, and pieces under the least width are dropped.
 
 import pya
@@ -75,39 +74,50 @@ def outlines(specs, names=None):
     return boxes.merged()
 
 
-def pieces(free, low, high, space, pitch):
+def pieces(free, low, high, space, pitch, across=None):
     slits = pya.Region()
     gap = um(pitch - high)
-    for x in range(die.left + um(high), die.right, um(pitch)):
-        slits.insert(pya.Box(x, die.bottom, x + gap, die.top))
-    for y in range(die.bottom + um(high), die.top, um(pitch)):
-        slits.insert(pya.Box(die.left, y, die.right, y + gap))
+    if across != "x":
+        for x in range(die.left + um(high), die.right, um(pitch)):
+            slits.insert(pya.Box(x, die.bottom, x + gap, die.top))
+    if across != "y":
+        for y in range(die.bottom + um(high), die.top, um(pitch)):
+            slits.insert(pya.Box(die.left, y, die.right, y + gap))
     found = (free - slits).sized(-um(low / 2)).sized(um(low / 2))
     # The opening can leave a notch or a neck under the fill space: drop those pieces
     faults = found.width_check(um(low)).polygons() + found.space_check(um(space)).polygons()
     return found.not_interacting(faults).with_bbox_max(0, um(high) + 1)
 
 
-# Kit's fill cells, with the kit's arrays of them, in this top cell
-if kit:
-    kit_layout = pya.Layout()
-    kit_layout.read(kit)
-    for inst in kit_layout.top_cell().each_inst():
-        name = inst.cell.name
-        if name.endswith("_FILL_CELL"):
-            if not layout.has_cell(name):
-                layout.create_cell(name).copy_shapes(inst.cell)
-            placed = inst.cell_inst.dup()
-            placed.cell_index = layout.cell(name).cell_index()
-            top.insert(placed)
-    taken = sorted(cell.name for cell in layout.each_cell() if cell.name.endswith("_FILL_CELL"))
-    if not taken:
-        raise RuntimeError("no fill cells in " + kit)
-    print("fill: kit's cells %s" % " ".join(taken))
+# Straps that the level above will draw over this one, from lines of layer, axis,
+# distance, first middle and width
+def strap_pattern(name):
+    if not straps:
+        return None
+    for line in open(straps):
+        layer, axis, space, phase, width = line.split()
+        if layer == name:
+            return axis, float(space), float(phase), float(width)
+    return None
+
+
+def strips(axis, space, phase, width):
+    found = pya.Region()
+    low, high = (die.left, die.right) if axis == "x" else (die.bottom, die.top)
+    middle = phase - space * (int((phase - low * layout.dbu) // space) + 1)
+    while um(middle - width / 2) < high:
+        if axis == "x":
+            found.insert(pya.Box(um(middle - width / 2), die.bottom, um(middle + width / 2), die.top))
+        else:
+            found.insert(pya.Box(die.left, um(middle - width / 2), die.right, um(middle + width / 2)))
+        middle += space
+    return found & pya.Region(die)
+
 
 for name in layers.split():
     (number, datatype), low, high, space, keep, (least, most) = RULES[name]
     drawn = [(number, datatype), (number, 2)]
+    pattern = strap_pattern(name)
     if name == "Activ":
         margin = CELL_SPACE
         blocked = outlines(DEVICE_LAYERS).sized(um(CELL_SPACE)) + region(drawn, depth=0).sized(um(keep))
@@ -115,17 +125,28 @@ for name in layers.split():
     else:
         # A hard macro is handed over filled: keep out of it on the layers it draws
         margin = keep
-        blocked = (outlines(drawn, macro_names) + region(drawn, skip=macro_names)).sized(um(keep))
+        blocked = outlines(drawn + [(number, 22)], macro_names) + region(drawn, skip=macro_names)
+        if pattern:
+            blocked += strips(*pattern)
+        blocked = blocked.sized(um(keep))
     blocked += region([(26, 0)]).sized(um(TRANS_SPACE.get(name, 1.0)))
     blocked += region([(number, 23), (number, 24), (160, 0)])
     blocked += region([(number, 22)]).sized(um(space))
     free = pya.Region(die.enlarged(-um(margin), -um(margin))) - blocked
 
+    # Between two of the level above's straps, the room is split down its middle
+    # into two lines of fill, which the slit grid then cuts only across them
+    across = None
+    if pattern:
+        axis, strap_space, phase, width = pattern
+        free -= strips(axis, strap_space, phase + strap_space / 2, space)
+        across = axis
+
     # Sparsest pitch that takes the layer to the middle of its density range. Fill
     # and the shapes already there never overlap, so their areas add.
     present = region([(number, datatype), (number, 22)], deep=True).area()
     for pitch in PITCHES.get(name, METAL_PITCHES):
-        fill = pieces(free, low, high, space, pitch)
+        fill = pieces(free, low, high, space, pitch, across)
         density = (present + fill.area()) / die.area()
         if density >= (least + most) / 2:
             break

@@ -15,6 +15,15 @@ set plan_north_margin 40.0
 set plan_core_margin 5.04
 set plan_sram_gap 40.0
 
+# The top's supply straps: TopMetal1 upright and TopMetal2 across, VDD and VSS
+# alternating about 25 um apart. Tiles are handed over filled on every layer, so
+# each tile keeps its TopMetal fill off the places where the top's straps will
+# cross it, and every tile must see those straps at the same places in its own
+# coordinates (plan_top_straps).
+set plan_tm1_width 4.0
+set plan_tm2_width 5.0
+set plan_strap_space 25.0
+
 # Widest gap in clock arrival between tiles that a chain joins, in ns rather
 # than um. The tile's minimum input delay at its west pins counts on it.
 set plan_neighbour_skew 0.10
@@ -57,4 +66,44 @@ proc plan_snap {value grid} {
 
 proc plan_snap_down {value grid} {
     expr {round(floor($value / $grid + 1e-9)) * $grid}
+}
+
+# Pitches of the tile array, column to column and row to row. Rows and columns sit
+# on the placement grid.
+proc plan_tile_pitches {w h} {
+    list [plan_snap_down [expr {$w + $::plan_channel}] 0.48] [plan_snap_down [expr {$h + $::plan_channel}] 0.42]
+}
+
+# The top's straps over a tile of die size w x h, in the tile's own coordinates:
+# the distance between neighbouring TopMetal1 straps and the x of the first one's
+# middle, then the same for TopMetal2 in y. Every column sees TopMetal1 alike
+# when the strap distance divides the column pitch. The upper row is the lower
+# row mirrored about the middle of the channel between them, so both see
+# TopMetal2 alike when the straps are symmetric about that line: twice the first
+# strap's y is then the row pitch plus the tile height, modulo the distance. Of
+# the two phases that allows, the one farther from the tile's edges is taken.
+proc plan_top_straps {w h} {
+    lassign [plan_tile_pitches $w $h] column_pitch row_pitch
+    set tm1_space [expr {$column_pitch / round($column_pitch / $::plan_strap_space)}]
+    set tm1_phase [expr {fmod($w, $tm1_space) / 2}]
+    set tm2_space $::plan_strap_space
+    set base [expr {fmod(($row_pitch + $h) / 2, $tm2_space / 2)}]
+    set best -1
+    foreach phase [list $base [expr {$base + $tm2_space / 2}]] {
+        set clear [expr {min([plan_edge_clearance $phase $tm2_space], [plan_edge_clearance [expr {$h - $phase}] $tm2_space])}]
+        if {$clear > $best} { set best $clear; set tm2_phase $phase }
+    }
+    lmap value [list $tm1_space $tm1_phase $tm2_space $tm2_phase] { plan_round $value }
+}
+
+# Nearest point of the manufacturing grid
+proc plan_round {value} {
+    expr {round($value * 200) / 200.0}
+}
+
+# Distance from a strap's middle at offset to the nearest tile edge, for straps
+# repeated every space
+proc plan_edge_clearance {offset space} {
+    set rest [expr {fmod(fmod($offset, $space) + $space, $space)}]
+    expr {min($rest, $space - $rest)}
 }

@@ -27,11 +27,11 @@ proc place_at {inst x y orientation} {
 # the rows. Mirroring keeps west pins west and east pins east.
 set tiles [instances_of $tile_master]
 if {[llength $tiles] != 6} { error "macros: [llength $tiles] instances of $tile_master, six expected" }
+lassign [plan_tile_pitches $tile_width $tile_height] tile_pitch row_pitch
 set row0_y [plan_snap [expr {$core_y + $plan_south_margin + $band_height + $plan_band_gap}] 0.42]
-set row1_y [expr {$row0_y + [plan_snap_down [expr {$tile_height + $plan_channel}] 0.42]}]
+set row1_y [expr {$row0_y + $row_pitch}]
 set core_width [expr {double([$core dx]) / $dbu}]
 set tiles_x [plan_snap [expr {$core_x + ($core_width - 3 * $tile_width - 2 * $plan_channel) / 2}] 0.48]
-set tile_pitch [plan_snap_down [expr {$tile_width + $plan_channel}] 0.48]
 foreach inst $tiles index {0 1 2 3 4 5} {
     set column [expr {$index % 3}]
     set x [expr {$tiles_x + $column * $tile_pitch}]

@@ -17,12 +17,6 @@ set tile_halo 5.0
 
 # Power grid
 set pdn_rail_width 0.44
-set pdn_tm1_width 4.0
-set pdn_tm1_pitch 50.0
-set pdn_tm1_offset 20.0
-set pdn_tm2_width 5.0
-set pdn_tm2_pitch 50.0
-set pdn_tm2_offset 20.0
 set pdn_sram_width 2.2
 set pdn_sram_pitch 20.0
 set pdn_sram_offset 8.0
