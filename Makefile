@@ -51,7 +51,7 @@ FLOW_LIB := flow/plan.tcl $(wildcard flow/lib/*.tcl)
 
 .PHONY: FORCE synth-tile synth-top floorplan-tile floorplan-top place-tile place-top abstract-tile gds-tile lef-tile lib-tile gds-top lef-top netlist-top spef-top sdc-top cts-tile cts-top grt-tile grt-top route-tile route-top route-eco-top eco-tile eco-top \
 	equiv-tile equiv-tile-placed early-tile early-top check-floorplan check-floorplan-selftest ci-flow pictures track-use-top signoff \
-	handoff handoff-selftest
+	handoff handoff-selftest power-sources power-sources-check power-sources-selftest
 
 # A stamp holds the hash of its inputs' content and changes only when that does,
 # so a stage is redone for a new input and never for a new date alone
@@ -368,6 +368,26 @@ check-floorplan-selftest: $(B)/trk_tile/place.def
 		echo "check_floorplan passed a wrong setting"; exit 1; \
 	else grep MISS $(B)/trk_tile/check_floorplan_selftest.log; echo "check_floorplan failed the wrong setting, as it must"; fi
 
+# Supply source points of both levels' IR analysis, from the top's grid
+power_sources = $(PYTHON) scripts/power_sources.py --def $(B)/sunfish_trk/floorplan.def
+power_tile = --level trk_tile --lef $(TILE_VIEWS)/trk_tile.lef
+power_top = --level sunfish_trk
+
+power-sources: $(B)/sunfish_trk/floorplan.def
+	$(power_sources) $(power_tile) --toml signoff/trk_tile.toml --write
+	$(power_sources) $(power_top) --toml signoff/sunfish_trk.toml --write
+
+power-sources-check: $(B)/sunfish_trk/floorplan.def
+	$(power_sources) $(power_tile) --toml signoff/trk_tile.toml --check
+	$(power_sources) $(power_top) --toml signoff/sunfish_trk.toml --check
+
+# The check must fail on a table with one point moved
+power-sources-selftest: $(B)/sunfish_trk/floorplan.def
+	@sed '0,/\["Metal5", \([0-9.]*\),/s//["Metal5", 1\1,/' signoff/trk_tile.toml > $(B)/trk_tile/power_selftest.toml
+	@if $(power_sources) $(power_tile) --toml $(B)/trk_tile/power_selftest.toml --check; then \
+		echo "power_sources passed a moved point"; exit 1; \
+	else echo "power_sources failed the moved point, as it must"; fi
+
 # Layout pictures from the DEFs
 picture = $(call views_env,$(1)) PICTURE_DEF=$(B)/$(1)/$(2).def PICTURE_FILE=runs/$(1)_$(2).png PICTURE_WIDTH=$(3) \
 	$(call run_openroad,scripts/layout_picture.tcl)
@@ -391,6 +411,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@failed=0; \
 	$(MAKE) gds-tile abstract-tile || exit 1; \
+	$(MAKE) power-sources-check || failed=1; \
 	signoff run signoff/trk_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/trk_tile || failed=1; \
 	$(MAKE) gds-top lef-top netlist-top spef-top sdc-top track-use-top || exit 1; \
 	signoff run signoff/sunfish_trk.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sunfish_trk || failed=1; \

@@ -37,53 +37,54 @@ lib = { slow = "$tile_views/trk_tile_slow.lib", typical = "$tile_views/trk_tile_
 report = "build/signoff-layout/trk_tile/report.json"
 
 # The chip's TopMetal2 grid joins the block's TopMetal2 straps where they end
-# at its west and east edges, so each strap is fed at both ends.
+# at its west and east edges, so each strap is fed at both ends. The table is
+# written by scripts/power_sources.py from the grid (make power-sources).
 [power]
 sources.VDD = [
-    ["TopMetal2", 2.50, 52.56], ["TopMetal2", 4229.18, 52.56], ["TopMetal2", 2.50, 102.56], ["TopMetal2", 4229.18, 102.56],
-    ["TopMetal2", 2.50, 152.56], ["TopMetal2", 4229.18, 152.56], ["TopMetal2", 2.50, 202.56], ["TopMetal2", 4229.18, 202.56],
-    ["TopMetal2", 2.50, 252.56], ["TopMetal2", 4229.18, 252.56], ["TopMetal2", 2.50, 302.56], ["TopMetal2", 4229.18, 302.56],
-    ["TopMetal2", 2.50, 352.56], ["TopMetal2", 4229.18, 352.56], ["TopMetal2", 2.50, 402.56], ["TopMetal2", 4229.18, 402.56],
-    ["TopMetal2", 2.50, 452.56], ["TopMetal2", 4229.18, 452.56], ["TopMetal2", 2.50, 502.56], ["TopMetal2", 4229.18, 502.56],
-    ["TopMetal2", 2.50, 552.56], ["TopMetal2", 4229.18, 552.56], ["TopMetal2", 2.50, 602.56], ["TopMetal2", 4229.18, 602.56],
-    ["TopMetal2", 2.50, 652.56], ["TopMetal2", 4229.18, 652.56], ["TopMetal2", 2.50, 702.56], ["TopMetal2", 4229.18, 702.56],
-    ["TopMetal2", 2.50, 752.56], ["TopMetal2", 4229.18, 752.56], ["TopMetal2", 2.50, 802.56], ["TopMetal2", 4229.18, 802.56],
-    ["TopMetal2", 2.50, 852.56], ["TopMetal2", 4229.18, 852.56], ["TopMetal2", 2.50, 902.56], ["TopMetal2", 4229.18, 902.56],
-    ["TopMetal2", 2.50, 952.56], ["TopMetal2", 4229.18, 952.56], ["TopMetal2", 2.50, 1002.56], ["TopMetal2", 4229.18, 1002.56],
-    ["TopMetal2", 2.50, 1052.56], ["TopMetal2", 4229.18, 1052.56], ["TopMetal2", 2.50, 1102.56], ["TopMetal2", 4229.18, 1102.56],
-    ["TopMetal2", 2.50, 1152.56], ["TopMetal2", 4229.18, 1152.56], ["TopMetal2", 2.50, 1202.56], ["TopMetal2", 4229.18, 1202.56],
-    ["TopMetal2", 2.50, 1252.56], ["TopMetal2", 4229.18, 1252.56], ["TopMetal2", 2.50, 1302.56], ["TopMetal2", 4229.18, 1302.56],
-    ["TopMetal2", 2.50, 1352.56], ["TopMetal2", 4229.18, 1352.56], ["TopMetal2", 2.50, 1402.56], ["TopMetal2", 4229.18, 1402.56],
-    ["TopMetal2", 2.50, 1452.56], ["TopMetal2", 4229.18, 1452.56], ["TopMetal2", 2.50, 1502.56], ["TopMetal2", 4229.18, 1502.56],
-    ["TopMetal2", 2.50, 1552.56], ["TopMetal2", 4229.18, 1552.56], ["TopMetal2", 2.50, 1602.56], ["TopMetal2", 4229.18, 1602.56],
-    ["TopMetal2", 2.50, 1652.56], ["TopMetal2", 4229.18, 1652.56], ["TopMetal2", 2.50, 1702.56], ["TopMetal2", 4229.18, 1702.56],
-    ["TopMetal2", 2.50, 1752.56], ["TopMetal2", 4229.18, 1752.56], ["TopMetal2", 2.50, 1802.56], ["TopMetal2", 4229.18, 1802.56],
-    ["TopMetal2", 2.50, 1852.56], ["TopMetal2", 4229.18, 1852.56], ["TopMetal2", 2.50, 1902.56], ["TopMetal2", 4229.18, 1902.56],
-    ["TopMetal2", 2.50, 1952.56], ["TopMetal2", 4229.18, 1952.56], ["TopMetal2", 2.50, 2002.56], ["TopMetal2", 4229.18, 2002.56],
-    ["TopMetal2", 2.50, 2052.56], ["TopMetal2", 4229.18, 2052.56], ["TopMetal2", 2.50, 2102.56], ["TopMetal2", 4229.18, 2102.56],
+    ["TopMetal2", 2.50, 35.03], ["TopMetal2", 4229.18, 35.03], ["TopMetal2", 2.50, 85.03], ["TopMetal2", 4229.18, 85.03],
+    ["TopMetal2", 2.50, 135.03], ["TopMetal2", 4229.18, 135.03], ["TopMetal2", 2.50, 185.03], ["TopMetal2", 4229.18, 185.03],
+    ["TopMetal2", 2.50, 235.03], ["TopMetal2", 4229.18, 235.03], ["TopMetal2", 2.50, 285.03], ["TopMetal2", 4229.18, 285.03],
+    ["TopMetal2", 2.50, 335.03], ["TopMetal2", 4229.18, 335.03], ["TopMetal2", 2.50, 385.03], ["TopMetal2", 4229.18, 385.03],
+    ["TopMetal2", 2.50, 435.03], ["TopMetal2", 4229.18, 435.03], ["TopMetal2", 2.50, 485.03], ["TopMetal2", 4229.18, 485.03],
+    ["TopMetal2", 2.50, 535.03], ["TopMetal2", 4229.18, 535.03], ["TopMetal2", 2.50, 585.03], ["TopMetal2", 4229.18, 585.03],
+    ["TopMetal2", 2.50, 635.03], ["TopMetal2", 4229.18, 635.03], ["TopMetal2", 2.50, 685.03], ["TopMetal2", 4229.18, 685.03],
+    ["TopMetal2", 2.50, 735.03], ["TopMetal2", 4229.18, 735.03], ["TopMetal2", 2.50, 785.03], ["TopMetal2", 4229.18, 785.03],
+    ["TopMetal2", 2.50, 835.03], ["TopMetal2", 4229.18, 835.03], ["TopMetal2", 2.50, 885.03], ["TopMetal2", 4229.18, 885.03],
+    ["TopMetal2", 2.50, 935.03], ["TopMetal2", 4229.18, 935.03], ["TopMetal2", 2.50, 985.03], ["TopMetal2", 4229.18, 985.03],
+    ["TopMetal2", 2.50, 1035.03], ["TopMetal2", 4229.18, 1035.03], ["TopMetal2", 2.50, 1085.03], ["TopMetal2", 4229.18, 1085.03],
+    ["TopMetal2", 2.50, 1135.03], ["TopMetal2", 4229.18, 1135.03], ["TopMetal2", 2.50, 1185.03], ["TopMetal2", 4229.18, 1185.03],
+    ["TopMetal2", 2.50, 1235.03], ["TopMetal2", 4229.18, 1235.03], ["TopMetal2", 2.50, 1285.03], ["TopMetal2", 4229.18, 1285.03],
+    ["TopMetal2", 2.50, 1335.03], ["TopMetal2", 4229.18, 1335.03], ["TopMetal2", 2.50, 1385.03], ["TopMetal2", 4229.18, 1385.03],
+    ["TopMetal2", 2.50, 1435.03], ["TopMetal2", 4229.18, 1435.03], ["TopMetal2", 2.50, 1485.03], ["TopMetal2", 4229.18, 1485.03],
+    ["TopMetal2", 2.50, 1535.03], ["TopMetal2", 4229.18, 1535.03], ["TopMetal2", 2.50, 1585.03], ["TopMetal2", 4229.18, 1585.03],
+    ["TopMetal2", 2.50, 1635.03], ["TopMetal2", 4229.18, 1635.03], ["TopMetal2", 2.50, 1685.03], ["TopMetal2", 4229.18, 1685.03],
+    ["TopMetal2", 2.50, 1735.03], ["TopMetal2", 4229.18, 1735.03], ["TopMetal2", 2.50, 1785.03], ["TopMetal2", 4229.18, 1785.03],
+    ["TopMetal2", 2.50, 1835.03], ["TopMetal2", 4229.18, 1835.03], ["TopMetal2", 2.50, 1885.03], ["TopMetal2", 4229.18, 1885.03],
+    ["TopMetal2", 2.50, 1935.03], ["TopMetal2", 4229.18, 1935.03], ["TopMetal2", 2.50, 1985.03], ["TopMetal2", 4229.18, 1985.03],
+    ["TopMetal2", 2.50, 2035.03], ["TopMetal2", 4229.18, 2035.03], ["TopMetal2", 2.50, 2085.03], ["TopMetal2", 4229.18, 2085.03],
 ]
 sources.VSS = [
-    ["TopMetal2", 2.50, 27.56], ["TopMetal2", 4229.18, 27.56], ["TopMetal2", 2.50, 77.56], ["TopMetal2", 4229.18, 77.56],
-    ["TopMetal2", 2.50, 127.56], ["TopMetal2", 4229.18, 127.56], ["TopMetal2", 2.50, 177.56], ["TopMetal2", 4229.18, 177.56],
-    ["TopMetal2", 2.50, 227.56], ["TopMetal2", 4229.18, 227.56], ["TopMetal2", 2.50, 277.56], ["TopMetal2", 4229.18, 277.56],
-    ["TopMetal2", 2.50, 327.56], ["TopMetal2", 4229.18, 327.56], ["TopMetal2", 2.50, 377.56], ["TopMetal2", 4229.18, 377.56],
-    ["TopMetal2", 2.50, 427.56], ["TopMetal2", 4229.18, 427.56], ["TopMetal2", 2.50, 477.56], ["TopMetal2", 4229.18, 477.56],
-    ["TopMetal2", 2.50, 527.56], ["TopMetal2", 4229.18, 527.56], ["TopMetal2", 2.50, 577.56], ["TopMetal2", 4229.18, 577.56],
-    ["TopMetal2", 2.50, 627.56], ["TopMetal2", 4229.18, 627.56], ["TopMetal2", 2.50, 677.56], ["TopMetal2", 4229.18, 677.56],
-    ["TopMetal2", 2.50, 727.56], ["TopMetal2", 4229.18, 727.56], ["TopMetal2", 2.50, 777.56], ["TopMetal2", 4229.18, 777.56],
-    ["TopMetal2", 2.50, 827.56], ["TopMetal2", 4229.18, 827.56], ["TopMetal2", 2.50, 877.56], ["TopMetal2", 4229.18, 877.56],
-    ["TopMetal2", 2.50, 927.56], ["TopMetal2", 4229.18, 927.56], ["TopMetal2", 2.50, 977.56], ["TopMetal2", 4229.18, 977.56],
-    ["TopMetal2", 2.50, 1027.56], ["TopMetal2", 4229.18, 1027.56], ["TopMetal2", 2.50, 1077.56], ["TopMetal2", 4229.18, 1077.56],
-    ["TopMetal2", 2.50, 1127.56], ["TopMetal2", 4229.18, 1127.56], ["TopMetal2", 2.50, 1177.56], ["TopMetal2", 4229.18, 1177.56],
-    ["TopMetal2", 2.50, 1227.56], ["TopMetal2", 4229.18, 1227.56], ["TopMetal2", 2.50, 1277.56], ["TopMetal2", 4229.18, 1277.56],
-    ["TopMetal2", 2.50, 1327.56], ["TopMetal2", 4229.18, 1327.56], ["TopMetal2", 2.50, 1377.56], ["TopMetal2", 4229.18, 1377.56],
-    ["TopMetal2", 2.50, 1427.56], ["TopMetal2", 4229.18, 1427.56], ["TopMetal2", 2.50, 1477.56], ["TopMetal2", 4229.18, 1477.56],
-    ["TopMetal2", 2.50, 1527.56], ["TopMetal2", 4229.18, 1527.56], ["TopMetal2", 2.50, 1577.56], ["TopMetal2", 4229.18, 1577.56],
-    ["TopMetal2", 2.50, 1627.56], ["TopMetal2", 4229.18, 1627.56], ["TopMetal2", 2.50, 1677.56], ["TopMetal2", 4229.18, 1677.56],
-    ["TopMetal2", 2.50, 1727.56], ["TopMetal2", 4229.18, 1727.56], ["TopMetal2", 2.50, 1777.56], ["TopMetal2", 4229.18, 1777.56],
-    ["TopMetal2", 2.50, 1827.56], ["TopMetal2", 4229.18, 1827.56], ["TopMetal2", 2.50, 1877.56], ["TopMetal2", 4229.18, 1877.56],
-    ["TopMetal2", 2.50, 1927.56], ["TopMetal2", 4229.18, 1927.56], ["TopMetal2", 2.50, 1977.56], ["TopMetal2", 4229.18, 1977.56],
-    ["TopMetal2", 2.50, 2027.56], ["TopMetal2", 4229.18, 2027.56], ["TopMetal2", 2.50, 2077.56], ["TopMetal2", 4229.18, 2077.56],
+    ["TopMetal2", 2.50, 10.03], ["TopMetal2", 4229.18, 10.03], ["TopMetal2", 2.50, 60.03], ["TopMetal2", 4229.18, 60.03],
+    ["TopMetal2", 2.50, 110.03], ["TopMetal2", 4229.18, 110.03], ["TopMetal2", 2.50, 160.03], ["TopMetal2", 4229.18, 160.03],
+    ["TopMetal2", 2.50, 210.03], ["TopMetal2", 4229.18, 210.03], ["TopMetal2", 2.50, 260.03], ["TopMetal2", 4229.18, 260.03],
+    ["TopMetal2", 2.50, 310.03], ["TopMetal2", 4229.18, 310.03], ["TopMetal2", 2.50, 360.03], ["TopMetal2", 4229.18, 360.03],
+    ["TopMetal2", 2.50, 410.03], ["TopMetal2", 4229.18, 410.03], ["TopMetal2", 2.50, 460.03], ["TopMetal2", 4229.18, 460.03],
+    ["TopMetal2", 2.50, 510.03], ["TopMetal2", 4229.18, 510.03], ["TopMetal2", 2.50, 560.03], ["TopMetal2", 4229.18, 560.03],
+    ["TopMetal2", 2.50, 610.03], ["TopMetal2", 4229.18, 610.03], ["TopMetal2", 2.50, 660.03], ["TopMetal2", 4229.18, 660.03],
+    ["TopMetal2", 2.50, 710.03], ["TopMetal2", 4229.18, 710.03], ["TopMetal2", 2.50, 760.03], ["TopMetal2", 4229.18, 760.03],
+    ["TopMetal2", 2.50, 810.03], ["TopMetal2", 4229.18, 810.03], ["TopMetal2", 2.50, 860.03], ["TopMetal2", 4229.18, 860.03],
+    ["TopMetal2", 2.50, 910.03], ["TopMetal2", 4229.18, 910.03], ["TopMetal2", 2.50, 960.03], ["TopMetal2", 4229.18, 960.03],
+    ["TopMetal2", 2.50, 1010.03], ["TopMetal2", 4229.18, 1010.03], ["TopMetal2", 2.50, 1060.03], ["TopMetal2", 4229.18, 1060.03],
+    ["TopMetal2", 2.50, 1110.03], ["TopMetal2", 4229.18, 1110.03], ["TopMetal2", 2.50, 1160.03], ["TopMetal2", 4229.18, 1160.03],
+    ["TopMetal2", 2.50, 1210.03], ["TopMetal2", 4229.18, 1210.03], ["TopMetal2", 2.50, 1260.03], ["TopMetal2", 4229.18, 1260.03],
+    ["TopMetal2", 2.50, 1310.03], ["TopMetal2", 4229.18, 1310.03], ["TopMetal2", 2.50, 1360.03], ["TopMetal2", 4229.18, 1360.03],
+    ["TopMetal2", 2.50, 1410.03], ["TopMetal2", 4229.18, 1410.03], ["TopMetal2", 2.50, 1460.03], ["TopMetal2", 4229.18, 1460.03],
+    ["TopMetal2", 2.50, 1510.03], ["TopMetal2", 4229.18, 1510.03], ["TopMetal2", 2.50, 1560.03], ["TopMetal2", 4229.18, 1560.03],
+    ["TopMetal2", 2.50, 1610.03], ["TopMetal2", 4229.18, 1610.03], ["TopMetal2", 2.50, 1660.03], ["TopMetal2", 4229.18, 1660.03],
+    ["TopMetal2", 2.50, 1710.03], ["TopMetal2", 4229.18, 1710.03], ["TopMetal2", 2.50, 1760.03], ["TopMetal2", 4229.18, 1760.03],
+    ["TopMetal2", 2.50, 1810.03], ["TopMetal2", 4229.18, 1810.03], ["TopMetal2", 2.50, 1860.03], ["TopMetal2", 4229.18, 1860.03],
+    ["TopMetal2", 2.50, 1910.03], ["TopMetal2", 4229.18, 1910.03], ["TopMetal2", 2.50, 1960.03], ["TopMetal2", 4229.18, 1960.03],
+    ["TopMetal2", 2.50, 2010.03], ["TopMetal2", 4229.18, 2010.03], ["TopMetal2", 2.50, 2060.03], ["TopMetal2", 4229.18, 2060.03],
 ]
 
 # Scan flops replace the RTL's flops at the floorplan, and the flow stitches
