@@ -60,7 +60,7 @@ the west edge, the measurement port is on the east edge, and the ring,
 clocks, resets and scan ports are on the south edge. The block routes
 signals on Metal1 to Metal5. Every pin is a Metal2 or Metal3 rectangle on
 the die's edge, as the LEF gives it (figures from ``make handoff`` on the
-build of run R17, in um from the lower left corner):
+build of run R19, in um from the lower left corner):
 
 .. list-table::
    :header-rows: 1
@@ -109,15 +109,16 @@ build of run R17, in um from the lower left corner):
 Power
 -----
 
-The block brings its supplies in on TopMetal1 straps (4 um wide) and
-TopMetal2 straps (5 um wide), each on a 50 um pitch with VDD and VSS
-alternating 25 um apart, over the whole area. The TopMetal2 straps run east
-to west and end on the west and east edges, VDD at y = 52.56 + 50k um and
-VSS at y = 27.56 + 50k um. The chip's grid must join every strap at both
-ends, which is how sign-off feeds the block. The block's own static IR drop
-is 0.60% (VDD) and 0.57% (VSS) in run R17, the six tiles' current
-included, against the 1.5% a rail that the block is allowed, and the chip's
-grid must keep its own share to 1.5%.
+The block brings its supplies in on TopMetal1 straps (4 um wide, 24.88 um
+apart) and TopMetal2 straps (5 um wide, 25 um apart), VDD and VSS
+alternating, over the whole area. The TopMetal1 straps are upright, VSS at
+x = 25.68 + 49.76k um and VDD at x = 50.56 + 49.76k um. The TopMetal2 straps
+run east to west and end on the west and east edges, VSS at
+y = 10.03 + 50k um and VDD at y = 35.03 + 50k um. The chip's grid must join
+every TopMetal2 strap at both ends, which is how sign-off feeds the block.
+The block's own static IR drop is 0.63% (VDD) and 0.49% (VSS) in run R19, the six tiles'
+current included, against the 1.5% a rail that the block is allowed, and the
+chip's grid must keep its own share to 1.5%.
 
 Antennas
 --------
@@ -130,16 +131,23 @@ block. The abstract does not carry the block's own wires: its obstructions
 cover Metal1 to TopMetal2 over the whole outline, so the chip routes nothing
 over the block.
 
+Inside the block, sign-off's antenna check passed at both levels. We also ran
+the kit's antenna deck once on the block's GDS of run R19 in a stricter copy,
+in which a diode that only a higher metal joins earns no credit, because the
+tiles' abstract carries no antenna figures for the top's router. It reported
+no marker.
+
 Fill and density
 ----------------
 
-The GDS of both levels is filled, and sign-off ran the kit's density rules
-at both levels (runs R17 and R18). The block's own fill is drawn in its top
-cell: the kit's filler gives the TopMetal1 and TopMetal2 fill, and the project's own
-fill gives Activ and Metal1 to Metal5 around the cells, tiles and SRAMs,
-with the kit's fill spacings. The tile is filled on Activ and Metal1 to
-Metal5 at its own level. Densities after fill, from sign-off's density deck
-(run R18):
+The GDS of both levels is filled by the project's own script, each level in
+its top cell, with the kit's fill widths and spacings, and sign-off ran the
+kit's density rules at both levels. The tile is filled on every layer from
+Activ to TopMetal2. Its TopMetal1 and TopMetal2 fill keeps 3 um clear of the
+places where the top's straps cross it (see Power above), in two lines of
+squares between each pair of straps. The block's own fill stays outside the
+tiles and the SRAMs. Densities after fill, from sign-off's density deck
+(run R19):
 
 .. list-table::
    :header-rows: 1
@@ -158,21 +166,20 @@ Metal5 at its own level. Densities after fill, from sign-off's density deck
      - at least 15%
    * - Metal1 to Metal5
      - 36.7 to 51.5%
-     - 46.9 to 49.6%
+     - 47.1 to 49.6%
      - 35 to 60%
    * - TopMetal1
-     - 0 (drawn by the top)
-     - 28.9%
+     - 35.5% (fill only)
+     - 47.6%
      - 25 to 70%
    * - TopMetal2
-     - 0 (drawn by the top)
-     - 46.8%
+     - 32.1% (fill only)
+     - 48.7%
      - 25 to 70%
 
-The block's DRC with the density rules, local windows included, passed in
-run R18. The tile draws no TopMetal, so its own run fails the kit's global
-TopMetal minimum. This is listed as open in the README. The chip's fill must keep out
-of the block's outline, which the abstract's obstructions already cover.
+Both levels passed their DRC with the density rules, local windows
+included, in run R19. The chip's fill must keep out of the block's outline,
+which the abstract's obstructions already cover.
 
 Timing budgets
 --------------
@@ -183,7 +190,7 @@ as this block. The table gives it from each clock port, as the mean arrival
 at the registers that launch or capture that clock's ports, and as the
 arrival at the register near the mean of all the top's registers from which
 the SDC files count their port delays (``make handoff`` on the build of run
-R17, with each corner's SPEF and the tile's view at that corner):
+R19, with each corner's SPEF and the tile's view at that corner):
 
 .. list-table::
    :header-rows: 1
@@ -195,34 +202,34 @@ R17, with each corner's SPEF and the tile's view at that corner):
      - SDC reference register (ns)
    * - ``clk``
      - slow
-     - 2.356
-     - 2.313 to 2.417
-     - 2.404
+     - 2.493
+     - 2.441 to 2.533
+     - 2.490
    * - ``clk``
      - typical
-     - 1.487
-     - 1.450 to 1.517
-     - 1.512
+     - 1.575
+     - 1.546 to 1.605
+     - 1.570
    * - ``clk``
      - fast
-     - 0.994
-     - 0.964 to 1.005
-     - 1.005
+     - 1.069
+     - 1.054 to 1.096
+     - 1.063
    * - ``ring_clk``
      - slow
-     - 0.552
-     - 0.542 to 0.555
-     - 0.555
+     - 0.588
+     - 0.584 to 0.594
+     - 0.588
    * - ``ring_clk``
      - typical
-     - 0.349
-     - 0.344 to 0.351
-     - 0.350
+     - 0.372
+     - 0.371 to 0.374
+     - 0.373
    * - ``ring_clk``
      - fast
-     - 0.238
-     - 0.235 to 0.239
-     - 0.237
+     - 0.253
+     - 0.252 to 0.254
+     - 0.254
 
 The port budgets outside the block are:
 
@@ -299,7 +306,7 @@ The block has 16 scan chains, selected by ``scan_en`` with ``test_mode`` at
 the top's ``clk`` registers and chain 15 through its ``ring_clk`` registers.
 In test mode the resets bypass their synchronizers, so shifting never resets
 a register, and every clock gate is open while ``scan_en`` is high. The
-chains of the routed block (run R17) are:
+chains of the routed block (run R19) are:
 
 .. list-table::
    :header-rows: 1

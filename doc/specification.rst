@@ -241,6 +241,16 @@ route on Metal1 to Metal5 and bring their supplies out as Metal5 straps. The
 top routes signals on Metal1 to Metal5 and its power on TopMetal1 and
 TopMetal2 straps over the whole block.
 
+Every tile must see the top's straps at the same places in its own
+coordinates, because the tile is filled on TopMetal1 and TopMetal2 at its own
+level and its fill must keep clear of them. The TopMetal1 straps therefore
+stand 24.88 um apart, 54 to the column pitch of 1,343.52 um, and the
+TopMetal2 straps 25 um apart and symmetric about the middle of the channel
+between the rows, which maps the lower row onto the mirrored upper one. In a
+tile's own coordinates the straps' middles are at x = 10.00 + 24.88k um and
+y = 12.41 + 25k um. The top's grid stops with an error if a strap over any
+tile is off these places.
+
 The tile's outline comes from its cell area at 58% utilization, and the
 block's from the tiles, the channels, the margins and the band. The figures
 of the trial synthesis and the chosen outline are in the Sunfish-TRK
