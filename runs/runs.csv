@@ -58,3 +58,5 @@ R19,sunfish_trk,1,bd4a659,route,0.230,0.000,0.053,0,0,5084625,30215,0 router and
 R19,sunfish_trk,1,bd4a659,route_eco,0.150,0.000,0.105,0,0,5084669,30217,repaired at sign-off's RC
 R19,sunfish_trk,1,bd4a659,signoff,0.125,0.000,0.107,0,0,5084669,30217,whole run: every check passes with the extra rules and density; record fails on wire length 2.6% over R17's
 R19r,sunfish_trk,1,bd4a659,signoff,0.125,0.000,0.107,0,,5084669,30217,"run of record on the R19 build: every check but drc with --record; SIGNOFF PARTIAL, 29 passed"
+R20,trk_tile,1,bd4a659,signoff,0.353,0.000,0.045,,0,383983,14422,release 1.1: clean make signoff with the release bars; SIGNOFF PASS; files equal to R19's
+R20,sunfish_trk,1,bd4a659,signoff,0.125,0.000,0.107,0,0,5084669,30217,release 1.1: clean make signoff with the release bars; SIGNOFF PASS; files equal to R19's
