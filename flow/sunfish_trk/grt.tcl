@@ -49,47 +49,6 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# The release register of rst_n drives every register of clk and the tiles'
-# reset pins. Timing repair at placement and at the clock tree left that net as
-# a chain of about 35 buffers, 6.4 ns long, which misses recovery at the far
-# registers. Its buffers are taken out and the net is buffered again as a tree.
-# The buffer that gives the tiles' resets a net of their own stays.
-proc is_buffer {inst} {
-    string match sg13g2_buf_* [[$inst getMaster] getName]
-}
-
-# The net's root, up from a tile's pin to the first cell that is no buffer
-set net [[$block findITerm u_tile_0/rst_n] getNet]
-while 1 {
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![is_buffer $driver]} break
-    set net [[$driver findITerm A] getNet]
-}
-
-# Every buffer below it
-set reset_buffers {}
-set nets [list $net]
-while {[llength $nets]} {
-    set nets [lassign $nets current]
-    foreach iterm [$current getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [is_buffer $inst]} {
-            if {![$inst isDoNotTouch]} { lappend reset_buffers [$inst getName] }
-            lappend nets [[$inst findITerm X] getNet]
-        }
-    }
-}
-puts "grt: [llength $reset_buffers] buffers taken off the reset net"
-if {[llength $reset_buffers]} {
-    remove_buffers {*}$reset_buffers
-    estimate_parasitics -placement
-    repair_design
-    detailed_placement
-}
-
 # Shift paths get hold repair too. Sign-off holds scan_en in each mode, but the
 # flow leaves it free so that the chains are repaired with the functional
 # paths. The enable itself is constant in every mode, so its own paths are
