@@ -149,6 +149,11 @@ needed), and the 0.104 um2 pieces are cut off at the inner edge of the band
 of tile shapes that sign-off keeps in its copy of the top
 (``drc/checked.gds``). This explains the markers of R09 and R10.
 
+Sign-off's reset timing on this build: functional recovery +1.034 ns (slow,
+``g_row[0].u_arbiter.down_chain[4]``; +0.732 ns in R17), functional removal
++0.504 ns (fast), and scan-shift removal +0.162 ns (fast, ``ring_rst_n`` to
+its first synchronizer stage; +0.100 ns in R17).
+
 Own checks on this build (``make own-checks``), each corner at sign-off's RC:
 all pass. Flat slow setup +0.150 ns, fast hold +0.105 ns, between tiles fast
 hold +0.458 ns; models within 9 ps of flat; tile clock pins 0.023, 0.017
