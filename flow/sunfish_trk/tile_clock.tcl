@@ -38,11 +38,11 @@ if {$tile_lib eq ""} { error "tile clock: no slow Liberty of $tile_master among 
 set channel [open $tile_lib]
 set text [read $channel]
 close $channel
-if {![regexp {lu_table_template\s*\(\s*template_2\s*\)\s*\{[^\}]*index_1\s*\(\s*"([^"]+)"} $text -> slews]} {
-    error "tile clock: $tile_lib has no template_2 index"
-}
-if {![regexp {max_clock_tree_path;\s*cell_rise\s*\(\s*template_2\s*\)\s*\{\s*values\s*\(\s*"([^"]+)"} $text -> delays]} {
+if {![regexp {max_clock_tree_path;\s*cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([^"]+)"} $text -> template delays]} {
     error "tile clock: $tile_lib has no max_clock_tree_path on its clock pin"
+}
+if {![regexp "lu_table_template\\s*\\(\\s*$template\\s*\\)\\s*\\{\[^\\}\]*index_1\\s*\\(\\s*\"(\[^\"\]+)\"" $text -> slews]} {
+    error "tile clock: $tile_lib has no index for its table template $template"
 }
 set slews [split [string map {" " ""} $slews] ,]
 set delays [split [string map {" " ""} $delays] ,]
