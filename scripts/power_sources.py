@@ -62,14 +62,14 @@ def block_sources(text, dbu, die):
     return sources
 
 
-def tile_sources(text, dbu):
+def tile_sources(text, dbu, lef):
     match = re.search(r"-\s+%s\s+\S+\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(\d+)\s+(\d+)\s*\)\s+(\S+)" % TILE, text)
     if not match:
         raise SystemExit("power_sources: %s not placed in the top's DEF" % TILE)
     x0, y0, orient = int(match.group(1)), int(match.group(2)), match.group(3)
     if orient != "N":
         raise SystemExit("power_sources: %s has orientation %s, N expected" % (TILE, orient))
-    size = re.search(r"MACRO trk_tile.*?SIZE\s+(\S+)\s+BY\s+(\S+)", LEF, re.S)
+    size = re.search(r"MACRO trk_tile.*?SIZE\s+(\S+)\s+BY\s+(\S+)", lef, re.S)
     width, height = float(size.group(1)), float(size.group(2))
     sources = {}
     for net, segments in special_nets(text).items():
@@ -112,10 +112,10 @@ die = [int(v) for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)",
 if args.level == "trk_tile":
     if not args.lef:
         raise SystemExit("power_sources: --lef is needed for trk_tile")
-    LEF = open(args.lef).read()
-    table = power_table(tile_sources(text, dbu))
+    sources = tile_sources(text, dbu, open(args.lef).read())
 else:
-    table = power_table(block_sources(text, dbu, die))
+    sources = block_sources(text, dbu, die)
+table = power_table(sources)
 
 config = open(args.toml).read()
 found = re.search(r"^\[power\]\n(?:sources\.\w+ = \[\n(?:    .*\n)*\]\n)+", config, re.M)
@@ -123,8 +123,7 @@ if not found:
     raise SystemExit("power_sources: no [power] table of sources in %s" % args.toml)
 if args.write:
     open(args.toml, "w").write(config[:found.start()] + table + config[found.end():])
-    print("power_sources: wrote %d and %d source points to %s" % (
-        table.count('["') - table.count('["', table.index("sources.VSS")), table.count('["', table.index("sources.VSS")), args.toml))
+    print("power_sources: wrote %d and %d source points to %s" % (len(sources["VDD"]), len(sources["VSS"]), args.toml))
 elif found.group(0) != table:
     print("power_sources: FAIL %s [power] differs from the top's grid in %s" % (args.toml, args.def_file))
     sys.exit(1)

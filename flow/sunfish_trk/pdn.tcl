@@ -46,17 +46,17 @@ proc strap_places {inst layer} {
         foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
             foreach shape [$wire getWires] {
                 if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} continue
+                if {[$shape xMax] <= [$box xMin] || [$shape xMin] >= [$box xMax]} continue
+                if {[$shape yMax] <= [$box yMin] || [$shape yMin] >= [$box yMax]} continue
                 if {$layer eq "TopMetal1"} {
-                    if {[$shape yMax] <= [$box yMin] || [$shape yMin] >= [$box yMax]} continue
-                    if {[$shape xMax] <= [$box xMin] || [$shape xMin] >= [$box xMax]} continue
-                    lappend places [list [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu - double([$box xMin]) / $dbu}] [expr {double([$shape dx]) / $dbu}]]
+                    set offset [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu - double([$box xMin]) / $dbu}]
+                    set size [$shape dx]
                 } else {
-                    if {[$shape xMax] <= [$box xMin] || [$shape xMin] >= [$box xMax]} continue
-                    if {[$shape yMax] <= [$box yMin] || [$shape yMin] >= [$box yMax]} continue
                     set middle [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]
                     set offset [expr {$mirrored ? double([$box yMax]) / $dbu - $middle : $middle - double([$box yMin]) / $dbu}]
-                    lappend places [list $offset [expr {double([$shape dy]) / $dbu}]]
+                    set size [$shape dy]
                 }
+                lappend places [list $offset [expr {double($size) / $dbu}]]
             }
         }
     }

@@ -161,9 +161,9 @@ foreach y [lsort -integer [dict keys $rows]] {
         # Pins on the south edge face the SRAM band, where only the channels'
         # mouths hold rows. The mouths stand halfway between neighbouring pins,
         # so each tile's leaf stands in the mouth nearest its pin, and every
-        # leaf wire is half a tile pitch long. Each mouth is fed down its channel from the north strip, by a feed
-        # buffer above the channel, and the feeds by a root in line with the
-        # middle tile.
+        # leaf wire is half a tile pitch long. Each mouth is fed down its
+        # channel from the north strip, by a feed buffer above the channel, and
+        # the feeds by a root in line with the middle tile.
         set channels {}
         foreach left [lrange $tiles 0 end-1] right [lrange $tiles 1 end] {
             lappend channels [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2}]
