@@ -109,8 +109,11 @@ via stacks changed the room for routing.
 Sign-off
 --------
 
-Whole runs of both levels on this build, the tile first, with the pending
-list emptied of the four TopMetal rows:
+The first whole run of the filled tile (R19x) still had the four TopMetal
+rows in the pending list. It failed only on them: ``fail pending/rule/TM1.c:
+nothing fails under the pending row trk_tile:drc:rule/TM1.c: remove the
+row``, and the same for ``TM2.c``. The rows were removed, and both levels
+ran whole again on this build, the tile first:
 
 .. code-block:: text
 

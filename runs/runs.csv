@@ -51,6 +51,7 @@ R17,sunfish_trk,1,bd4a659,signoff,0.113,0.000,0.072,0,,5084322,30295,every check
 R18,trk_tile,1,bd4a659,signoff,0.353,0.000,0.045,,2,383983,14422,release 1.0: clean make signoff with the release bars; fails only the pending TopMetal1/TopMetal2 density
 R18,sunfish_trk,1,bd4a659,signoff,0.113,0.000,0.072,,0,5084322,30295,release 1.0: filled top DRC with density passes; fails only the pending lvs inside/trk_tile and levels; every figure equal to R17
 R18x,trk_tile,1,bd4a659,signoff,,,,,,,,release and record in one run refused by sign-off (SIGNOFF ERROR); stopped, record written in R17 instead
+R19x,trk_tile,1,bd4a659,signoff,0.353,0.000,0.045,,0,383983,14422,"first whole run on the filled tile, pending rows still in: FAIL only because TM1.c and TM2.c no longer failed under their rows; rows removed"
 R19,trk_tile,1,bd4a659,signoff,0.353,0.000,0.045,,0,383983,14422,TopMetal1 and TopMetal2 fill around the top's planned straps (35.5% and 32.1%); SIGNOFF PASS
 R19,sunfish_trk,1,bd4a659,cts,0.277,0.000,0.031,,,5079193,29369,TopMetal1 straps 24.88 um apart and TopMetal2 straps symmetric about the row channel; rebuilt from the floorplan
 R19,sunfish_trk,1,bd4a659,grt,0.327,0.000,0.063,1,,5084593,30209,one Metal2 track over on one edge in the last incremental report
