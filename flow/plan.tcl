@@ -28,9 +28,18 @@ set plan_strap_space 25.0
 # than um. The tile's minimum input delay at its west pins counts on it.
 set plan_neighbour_skew 0.10
 
-# The band's SRAM columns: four single-port 256x64 (784.48 um) and one two-port
-# 256x32 (702.83 um), with gaps between them
-set plan_band_width [expr {4 * 784.48 + 702.83 + 4 * $plan_sram_gap}]
+# The band's SRAM columns, each as wide as its widest SRAM: three of the code
+# feeder's single-port 256x64 SRAMs (784.48 um), south and north, and an east
+# column that stacks the south measurement SRAM (two-port 256x32, 702.83 um),
+# the loop SRAM (single-port 256x64, 784.48 um), a channel and the north
+# measurement SRAM, with gaps between the columns. The top's floorplan checks
+# this width against the SRAMs' own views.
+set plan_loop_column east
+set plan_band_width [expr {($plan_loop_column eq "east" ? 4 * 784.48 : 3 * 784.48 + 702.83) + 3 * $plan_sram_gap}]
+
+# Channel in the east column between the loop SRAM's back and the pin edge of
+# the north measurement SRAM, whose nets leave it past the loop SRAM's ends
+set plan_east_channel 40.0
 
 # The band stops short of the die's sides by the tile margins, so that the
 # chains climb from its logic strip to the tile rows past its ends (about 190
@@ -84,7 +93,7 @@ proc plan_tile_pitches {w h} {
 # the two phases that allows, the one farther from the tile's edges is taken.
 proc plan_top_straps {w h} {
     lassign [plan_tile_pitches $w $h] column_pitch row_pitch
-    set tm1_space [expr {$column_pitch / round($column_pitch / $::plan_strap_space)}]
+    set tm1_space [plan_strap_division $column_pitch]
     set tm1_phase [expr {fmod($w, $tm1_space) / 2}]
     set tm2_space $::plan_strap_space
     set base [expr {fmod(($row_pitch + $h) / 2, $tm2_space / 2)}]
@@ -94,6 +103,20 @@ proc plan_top_straps {w h} {
         if {$clear > $best} { set best $clear; set tm2_phase $phase }
     }
     lmap value [list $tm1_space $tm1_phase $tm2_space $tm2_phase] { plan_round $value }
+}
+
+# Strap distance that divides a column pitch into a whole number of steps on
+# the manufacturing grid, so that the grid's straps never drift off the plan
+# across the columns: of the counts nearest to the plan's strap distance, the
+# first that divides exactly
+proc plan_strap_division {pitch} {
+    set nearest [expr {round($pitch / $::plan_strap_space)}]
+    foreach step {0 1 -1 2 -2 3 -3} {
+        set count [expr {$nearest + $step}]
+        set grid_steps [expr {round($pitch * 200)}]
+        if {$count > 0 && $grid_steps % $count == 0} { return [expr {$grid_steps / $count / 200.0}] }
+    }
+    error "plan: no strap distance near $::plan_strap_space um divides the column pitch of $pitch um on the 0.005 um grid"
 }
 
 # Nearest point of the manufacturing grid

@@ -6,10 +6,15 @@ set tile [$db findMaster $tile_master]
 set tile_width [expr {double([$tile getWidth]) / $dbu}]
 set tile_height [expr {double([$tile getHeight]) / $dbu}]
 
-# The band must hold four single-port and one two-port SRAM column with gaps
-set sram_1p [$db findMaster [lindex $sram_masters 0]]
-set sram_2p [$db findMaster [lindex $sram_masters 1]]
-set band_width [expr {(4.0 * [$sram_1p getWidth] + [$sram_2p getWidth]) / $dbu + 4 * $plan_sram_gap}]
+# The band holds three code columns of single-port SRAMs and an east column of
+# both kinds, each column as wide as its widest SRAM, with gaps between them:
+# the plan's band width must be what the SRAMs' views give
+set sram_1p [expr {double([[$db findMaster [lindex $sram_masters 0]] getWidth]) / $dbu}]
+set sram_2p [expr {double([[$db findMaster [lindex $sram_masters 1]] getWidth]) / $dbu}]
+set band_width [expr {3 * $sram_1p + ($plan_loop_column eq "east" ? max($sram_1p, $sram_2p) : $sram_2p) + 3 * $plan_sram_gap}]
+if {abs($band_width - $plan_band_width) > 0.005} {
+    error "floorplan: the SRAMs need a band $band_width um wide, the plan has $plan_band_width um"
+}
 
 lassign [plan_block_size $tile_width $tile_height] die_width die_height needed
 if {$needed > $die_height} {

@@ -24,14 +24,19 @@ proc place_column {pins layer x y_top pitch} {
     }
 }
 
-# Samples on the west edge and the measurement port on the east edge, both at the
-# height of the band's logic strip, where their registers are
+# Samples on the west edge at the height of the band's logic strip, and the
+# measurement port on the east edge at the height of the east column's strip,
+# where their registers are. The port's pins close up to fit that strip.
 set pitch [expr {$pin_side_tracks * 0.42}]
 set strip_middle [expr {$plan_core_margin + $plan_south_margin + $band_height / 2}]
 set west [concat [ports_matching sample_strobe] [ports_matching sample_data*]]
 place_column $west $pin_layer_side 0 [plan_snap [expr {$strip_middle + ([llength $west] - 1) * $pitch / 2}] 0.42] $pitch
 set east [concat [ports_matching meas_ready] [ports_matching meas_valid] [ports_matching meas_last] [ports_matching meas_data*]]
-place_column $east $pin_layer_side $width [plan_snap [expr {$strip_middle + ([llength $east] - 1) * $pitch / 2}] 0.42] $pitch
+set east_tracks [expr {min($pin_side_tracks, int(($strip_y2 - $strip_y1) / 0.42 / [llength $east]))}]
+if {$east_tracks < 2} { error "pins: the east strip holds [llength $east] port pins at less than two tracks apart" }
+set east_pitch [expr {$east_tracks * 0.42}]
+set east_middle [expr {($strip_y1 + $strip_y2) / 2}]
+place_column $east $pin_layer_side $width [plan_snap [expr {$east_middle + ([llength $east] - 1) * $east_pitch / 2}] 0.42] $east_pitch
 
 # Clocks, resets, ring and scan on the south edge, where the south SRAM row leaves
 # it free: at the band's west and east ends and under the free column (the loop

@@ -14,6 +14,10 @@ set pin_south_pitch 9.6
 # Macros
 set sram_halo 10.0
 set tile_halo 5.0
+# The global router's gcell (its grid starts at the die's corner), and the most
+# of it that an SRAM's pin edge may cover
+set route_gcell 7.2
+set route_pin_gcell 1.5
 
 # Power grid
 set pdn_rail_width 0.44

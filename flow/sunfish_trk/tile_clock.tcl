@@ -160,8 +160,8 @@ foreach y [lsort -integer [dict keys $rows]] {
     } else {
         # Pins on the south edge face the SRAM band, where only the channels'
         # mouths hold rows. The mouths stand halfway between neighbouring pins,
-        # so each tile's leaf stands in the mouth nearest its pin, and every
-        # leaf wire is half a tile pitch long. Each mouth is fed down its
+        # so each tile's leaf stands by the mouth nearest its pin, and every
+        # leaf wire is about half a tile pitch long. Each mouth is fed down its
         # channel from the north strip, by a feed buffer above the channel, and
         # the feeds by a root in line with the middle tile.
         set channels {}
@@ -176,14 +176,21 @@ foreach y [lsort -integer [dict keys $rows]] {
             set feed [fixed_buffer $tile_clock_feed_buffer tile_clock_feed_${row_index}_$index $channel_x $feed_y]
             clock_net tile_clock_feed_net_${row_index}_$index $feed [list [$mouth findITerm A]]
             set mouth_loads {}
-            set next_y [expr {[lindex [$mouth getLocation] 1] - $row_height}]
+            set leaf_y [expr {[lindex [$mouth getLocation] 1] - $row_height}]
+            set near {}
             foreach entry $pins {
                 lassign $entry pin_x iterm
                 set nearest [lindex [lsort -real -index 1 [lmap x $channels i [lsearch -all $channels *] { list $i [expr {abs($x - $pin_x)}] }]] 0 0]
-                if {$nearest != $index} continue
+                if {$nearest == $index} { lappend near $iterm }
+            }
+            # The mouth's leaves stand side by side in the row under it, two
+            # cell widths apart about the channel's middle, since the band's
+            # keep-outs leave only two rows below the tiles
+            set leaf_step [expr {2 * [[[ord::get_db] findMaster $tile_clock_mouth_buffer] getWidth]}]
+            foreach iterm $near position [lsearch -all $near *] {
                 set tile [[$iterm getInst] getName]
-                set leaf [fixed_buffer $tile_clock_mouth_buffer tile_clock_leaf_$tile $channel_x $next_y $mouth_top]
-                set next_y [expr {$next_y - $row_height}]
+                set leaf_x [expr {round($channel_x + ($position - ([llength $near] - 1) / 2.0) * $leaf_step)}]
+                set leaf [fixed_buffer $tile_clock_mouth_buffer tile_clock_leaf_$tile $leaf_x $leaf_y $mouth_top]
                 clock_net tile_clock_net_$tile $leaf [list $iterm]
                 lappend mouth_loads [$leaf findITerm A]
             }
