@@ -76,3 +76,69 @@ proc check_gates {name} {
     foreach line $lines { puts $channel [join $line \t] }
     close $channel
 }
+
+# The gate that the release register drives: the scan mode's reset bypass, a
+# mux, which the trees of the release net hang from
+proc reset_release_gate {register} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $register]
+    if {$inst eq "NULL"} { error "reset: no register $register" }
+    set gates {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} { lappend gates [$iterm getInst] }
+    }
+    if {[llength $gates] != 1} { error "reset: $register drives [llength $gates] muxes, one expected" }
+    lindex $gates 0
+}
+
+# Buffers and inverters that repair has put on the release net's trees: every
+# one met on the way from the release register through its bypass mux down to
+# the registers and tiles, other than the trees' own (named PREFIX*). Each is
+# listed with the net it drives and that net's pin-box half perimeter.
+proc reset_repair_buffers {register prefixes} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set gate [reset_release_gate $register]
+    set start [[[$block findInst $register] findITerm Q] getNet]
+    set nets [list $start]
+    set seen [dict create [$start getName] 1]
+    set found {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$inst ne $gate && ![regexp {^sg13g2_(buf|inv|dlygate)} $master]} continue
+            set output ""
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal]} { set output [$other getNet] }
+            }
+            if {$output eq "" || $output eq "NULL" || [dict exists $seen [$output getName]]} continue
+            dict set seen [$output getName] 1
+            lappend nets $output
+            if {$inst eq $gate} continue
+            set own 0
+            foreach prefix $prefixes {
+                if {[string match $prefix* [$inst getName]]} { set own 1 }
+            }
+            if {!$own} {
+                set box [$output getTermBBox]
+                lappend found [list [$inst getName] $master [$output getName] [expr {double([$box dx] + [$box dy]) / $dbu}]]
+            }
+        }
+    }
+    return $found
+}
+
+# Count of repair's buffers on the release net's trees, written to
+# NAME.reset.rpt with one line for each, and printed
+proc report_reset_buffers {name} {
+    set found [reset_repair_buffers [lindex $::reset_sync_stages end] {reset_tree tile_reset}]
+    set channel [open $::out/$name.reset.rpt w]
+    puts $channel "repair buffers on the reset trees: [llength $found]"
+    foreach entry $found { puts $channel [join $entry \t] }
+    close $channel
+    puts "$name: [llength $found] repair buffers on the reset trees"
+}

@@ -53,3 +53,6 @@ repair_timing -setup
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose
+
+# Repair's buffers on the reset nets
+report_reset_buffers cts

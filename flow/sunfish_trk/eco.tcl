@@ -11,3 +11,6 @@ eco_release $standing
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose
+
+# Repair's buffers on the reset nets
+report_reset_buffers eco

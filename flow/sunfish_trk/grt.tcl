@@ -66,3 +66,6 @@ repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -verbose -congestion_iterations $route_congestion_rounds -congestion_report_file $out/grt.congestion.rpt
 check_placement -verbose
+
+# Repair's buffers on the reset nets
+report_reset_buffers grt

@@ -37,18 +37,21 @@ set enable [[[ord::get_db_block] findBTerm scan_en] getNet]
 scan_stitch_domain $clk_flops $scan_chains_clk $enable
 scan_stitch_domain $ring_flops $scan_chains_ring $enable
 
-# The tiles' resets leave the release on a net of their own, so that they
-# get a direct path across the die and not the far branches of the registers'
-# reset tree
-insert_buffer -load_pins [get_pins -of_objects [get_cells -filter "ref_name == $tile_master"] -filter "name == rst_n"] \
-    -buffer_cell $tile_reset_buffer -buffer_name tile_reset -net_name tile_reset
-set_dont_touch [get_cells tile_reset*]
-
-# The rest of the release net reaches over 4,000 registers across the die.
-# Left to repair, it became a chain of some 40 small buffers, 6.6 ns long. It
-# gets a tree instead: the loads are cut at the median of the longer side, three
-# times over, into eight groups, and so on down to groups of eight, and each
-# group gets a buffer at its middle.
+# The release reaches the six tiles' reset pins and some 3,000 registers
+# across the band. Left to repair, it became chains of small buffers, 6.6 ns
+# long, and a tree of buffer_8 at a fanout of 8, built before the timing-driven
+# placement, still had repair string about 200 buffers between its levels
+# (fanout, long wires, slews). The tiles' resets leave the release on a net of
+# their own, so that they get a direct path across the die. The registers get
+# a tree built on their final places, after the timing-driven placement, which
+# leaves both nets alone until then. The loads are cut at the median of the
+# longer side into as few groups as hold reset_tree_fanout loads each (two or
+# four), and so on down, until a group holds at most reset_tree_fanout loads
+# within reset_tree_leaf_span um; each group gets a buffer at its middle,
+# reset_tree_buffer where it drives registers and reset_tree_trunk above them.
+# A branch longer than reset_tree_reach gets repeaters (reset_tree_trunk) on
+# the straight line to its child. Each stage reports the buffers that repair
+# still adds on these nets (NAME.reset.rpt).
 proc split_loads {loads parts} {
     if {$parts == 1 || [llength $loads] < 2} { return [list $loads] }
     set xs [lmap load $loads { lindex $load 1 }]
@@ -58,30 +61,53 @@ proc split_loads {loads parts} {
     set half [expr {[llength $sorted] / 2}]
     concat [split_loads [lrange $sorted 0 $half-1] [expr {$parts / 2}]] [split_loads [lrange $sorted $half end] [expr {$parts / 2}]]
 }
-proc reset_tree {loads} {
-    if {[llength $loads] > $::reset_tree_fanout} {
-        set loads [concat {*}[lmap group [split_loads $loads $::reset_tree_fanout] { reset_tree $group }]]
+proc tree_buffer {pins master x y name} {
+    insert_buffer -load_pins $pins -buffer_cell $master -location [list $x $y] -buffer_name $name -net_name $name
+    get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+}
+proc repeat_branch {load x y name} {
+    lassign $load pin load_x load_y
+    set length [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    set count [expr {int(ceil($length / $::reset_tree_reach)) - 1}]
+    for {set index $count} {$index >= 1} {incr index -1} {
+        set fraction [expr {double($index) / ($count + 1)}]
+        set repeater [tree_buffer [get_pins $pin] $::reset_tree_trunk [expr {$x + ($load_x - $x) * $fraction}] \
+            [expr {$y + ($load_y - $y) * $fraction}] ${name}_repeater]
+        set pin [get_full_name $repeater]/A
+    }
+    return $pin
+}
+proc load_span {loads} {
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+proc reset_tree {loads name} {
+    set master $::reset_tree_buffer
+    if {[llength $loads] > $::reset_tree_fanout || ([llength $loads] > 1 && [load_span $loads] > $::reset_tree_leaf_span)} {
+        set parts 2
+        while {$parts < 4 && $parts * $::reset_tree_fanout < [llength $loads]} { set parts [expr {$parts * 2}] }
+        set loads [concat {*}[lmap group [split_loads $loads $parts] { reset_tree $group $name }]]
+        set master $::reset_tree_trunk
     }
     set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / [llength $loads]}]
-    set pins [get_pins [lmap load $loads { lindex $load 0 }]]
-    insert_buffer -load_pins $pins -buffer_cell $::reset_tree_buffer -location [list $x $y] \
-        -buffer_name reset_tree -net_name reset_tree
-    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]
+    set pins [get_pins [lmap load $loads { repeat_branch $load $x $y $name }]]
+    set buffer [tree_buffer $pins $master $x $y $name]
     list [list [get_full_name $buffer]/A $x $y]
 }
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set release_net [[[$block findInst [get_full_name [lindex [get_cells tile_reset*] 0]]] findITerm A] getNet]
-set loads {}
-foreach iterm [$release_net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getInst] isDoNotTouch]} continue
-    set box [[$iterm getInst] getBBox]
-    lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+proc pin_load {iterm} {
+    set box [$iterm getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]
 }
-reset_tree $loads
-set_dont_touch [get_cells reset_tree*]
-puts "place: the release net's [llength $loads] loads behind a tree of [llength [get_cells reset_tree*]] buffers"
+set release_gate [reset_release_gate [lindex $reset_sync_stages end]]
+set release_net [[$release_gate findITerm X] getNet]
+insert_buffer -load_pins [get_pins -of_objects [get_cells -filter "ref_name == $tile_master"] -filter "name == rst_n"] \
+    -buffer_cell $tile_reset_buffer -buffer_name tile_reset -net_name tile_reset
+set_dont_touch [get_cells tile_reset*]
+set tile_reset_net [[[[ord::get_db_block] findInst [get_full_name [get_cells tile_reset*]]] findITerm X] getNet]
+set_dont_touch [get_nets [list [$release_net getName] [$tile_reset_net getName]]]
 
 # Repair holds slews to a tenth of the period, far under the library's 2.5 ns,
 # so that long wires get repeaters and not slow edges
@@ -89,6 +115,15 @@ set_max_transition $place_max_slew [current_design]
 
 # Placement with the chains, then repair
 global_placement -density $place_density -timing_driven
+unset_dont_touch [get_nets [list [$release_net getName] [$tile_reset_net getName]]]
+set loads {}
+foreach iterm [$release_net getITerms] {
+    if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} { lappend loads [pin_load $iterm] }
+}
+reset_tree $loads reset_tree
+set_dont_touch [get_cells reset_tree*]
+puts "place: the release net's [llength $loads] registers behind a tree of [llength [get_cells reset_tree*]] buffers, [llength [get_cells reset_tree_repeater*]] of them repeaters"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
@@ -98,3 +133,6 @@ repair_timing -setup
 repair_design
 detailed_placement
 check_placement -verbose
+
+# Repair's buffers on the reset nets
+report_reset_buffers place

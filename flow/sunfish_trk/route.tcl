@@ -19,3 +19,6 @@ detailed_route -output_drc $out/route.drc.rpt
 
 # Diodes that the router adds take the place of fill cells
 check_placement -verbose
+
+# Repair's buffers on the reset nets
+report_reset_buffers route

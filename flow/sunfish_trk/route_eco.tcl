@@ -40,3 +40,6 @@ global_connect
 check_placement -verbose
 detailed_route -output_drc $out/route_eco.drc.rpt
 check_placement -verbose
+
+# Repair's buffers on the reset nets
+report_reset_buffers route_eco
