@@ -50,7 +50,7 @@ include tools/tools.mk
 FLOW_LIB := flow/plan.tcl $(wildcard flow/lib/*.tcl)
 
 .PHONY: FORCE synth-tile synth-top floorplan-tile floorplan-top place-tile place-top abstract-tile gds-tile lef-tile lib-tile gds-top lef-top netlist-top spef-top sdc-top cts-tile cts-top grt-tile grt-top route-tile route-top route-eco-top eco-tile eco-top \
-	equiv-tile equiv-tile-placed early-tile early-top check-floorplan check-floorplan-selftest ci-flow pictures track-use-top signoff \
+	equiv-tile equiv-tile-placed early-tile early-top check-floorplan check-floorplan-selftest ci-flow pictures track-use-top congestion-picture signoff \
 	handoff handoff-selftest power-sources power-sources-check power-sources-selftest
 
 # A stamp holds the hash of its inputs' content and changes only when that does,
@@ -400,7 +400,13 @@ pictures:
 
 # Track use of the top's global routes in the margins beside the tile rows
 track-use-top: $(B)/sunfish_trk/grt.def
-	$(PYTHON) flow/track_use.py $(B)/sunfish_trk/grt.guides $< $(TILE_VIEWS)/trk_tile.lef 5.04 5.0 | tee $(B)/sunfish_trk/grt.track_use.rpt
+	$(PYTHON) flow/track_use.py $(B)/sunfish_trk/grt.guides $< $(TILE_VIEWS)/trk_tile.lef 5.04 5.0 10.0 70 | tee $(B)/sunfish_trk/grt.track_use.rpt
+
+# Congestion picture of the top's global routes, with the gcells that the
+# router's congestion report names ringed
+congestion-picture: $(B)/sunfish_trk/grt.def
+	$(PYTHON) flow/congestion_map.py $(B)/sunfish_trk/grt.guides $< $(TILE_VIEWS)/trk_tile.lef \
+		$(B)/sunfish_trk/grt.congestion.rpt runs/sunfish_trk_congestion.png
 
 # Every level from its sources to GDS and its hand-off views, sign-off of each,
 # the tile first, then the project's own checks. Every step runs, and the target
