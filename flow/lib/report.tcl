@@ -77,15 +77,29 @@ proc check_gates {name} {
     close $channel
 }
 
-# The gate that the release register drives: the scan mode's reset bypass, a
-# mux, which the trees of the release net hang from
+# The gate that the release register drives, through any buffers that repair
+# has put between them: the scan mode's reset bypass, a mux, which the trees
+# of the release net hang from
 proc reset_release_gate {register} {
     set block [ord::get_db_block]
     set inst [$block findInst $register]
     if {$inst eq "NULL"} { error "reset: no register $register" }
     set gates {}
-    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} { lappend gates [$iterm getInst] }
+    set nets [list [[$inst findITerm Q] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_mux2* $master]} {
+                lappend gates [$iterm getInst]
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                foreach other [[$iterm getInst] getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
+                }
+            }
+        }
     }
     if {[llength $gates] != 1} { error "reset: $register drives [llength $gates] muxes, one expected" }
     lindex $gates 0
