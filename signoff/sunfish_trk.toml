@@ -41,51 +41,53 @@ report = "build/signoff-layout/trk_tile/report.json"
 # written by scripts/power_sources.py from the grid (make power-sources).
 [power]
 sources.VDD = [
-    ["TopMetal2", 2.50, 35.03], ["TopMetal2", 4229.18, 35.03], ["TopMetal2", 2.50, 85.03], ["TopMetal2", 4229.18, 85.03],
-    ["TopMetal2", 2.50, 135.03], ["TopMetal2", 4229.18, 135.03], ["TopMetal2", 2.50, 185.03], ["TopMetal2", 4229.18, 185.03],
-    ["TopMetal2", 2.50, 235.03], ["TopMetal2", 4229.18, 235.03], ["TopMetal2", 2.50, 285.03], ["TopMetal2", 4229.18, 285.03],
-    ["TopMetal2", 2.50, 335.03], ["TopMetal2", 4229.18, 335.03], ["TopMetal2", 2.50, 385.03], ["TopMetal2", 4229.18, 385.03],
-    ["TopMetal2", 2.50, 435.03], ["TopMetal2", 4229.18, 435.03], ["TopMetal2", 2.50, 485.03], ["TopMetal2", 4229.18, 485.03],
-    ["TopMetal2", 2.50, 535.03], ["TopMetal2", 4229.18, 535.03], ["TopMetal2", 2.50, 585.03], ["TopMetal2", 4229.18, 585.03],
-    ["TopMetal2", 2.50, 635.03], ["TopMetal2", 4229.18, 635.03], ["TopMetal2", 2.50, 685.03], ["TopMetal2", 4229.18, 685.03],
-    ["TopMetal2", 2.50, 735.03], ["TopMetal2", 4229.18, 735.03], ["TopMetal2", 2.50, 785.03], ["TopMetal2", 4229.18, 785.03],
-    ["TopMetal2", 2.50, 835.03], ["TopMetal2", 4229.18, 835.03], ["TopMetal2", 2.50, 885.03], ["TopMetal2", 4229.18, 885.03],
-    ["TopMetal2", 2.50, 935.03], ["TopMetal2", 4229.18, 935.03], ["TopMetal2", 2.50, 985.03], ["TopMetal2", 4229.18, 985.03],
-    ["TopMetal2", 2.50, 1035.03], ["TopMetal2", 4229.18, 1035.03], ["TopMetal2", 2.50, 1085.03], ["TopMetal2", 4229.18, 1085.03],
-    ["TopMetal2", 2.50, 1135.03], ["TopMetal2", 4229.18, 1135.03], ["TopMetal2", 2.50, 1185.03], ["TopMetal2", 4229.18, 1185.03],
-    ["TopMetal2", 2.50, 1235.03], ["TopMetal2", 4229.18, 1235.03], ["TopMetal2", 2.50, 1285.03], ["TopMetal2", 4229.18, 1285.03],
-    ["TopMetal2", 2.50, 1335.03], ["TopMetal2", 4229.18, 1335.03], ["TopMetal2", 2.50, 1385.03], ["TopMetal2", 4229.18, 1385.03],
-    ["TopMetal2", 2.50, 1435.03], ["TopMetal2", 4229.18, 1435.03], ["TopMetal2", 2.50, 1485.03], ["TopMetal2", 4229.18, 1485.03],
-    ["TopMetal2", 2.50, 1535.03], ["TopMetal2", 4229.18, 1535.03], ["TopMetal2", 2.50, 1585.03], ["TopMetal2", 4229.18, 1585.03],
-    ["TopMetal2", 2.50, 1635.03], ["TopMetal2", 4229.18, 1635.03], ["TopMetal2", 2.50, 1685.03], ["TopMetal2", 4229.18, 1685.03],
-    ["TopMetal2", 2.50, 1735.03], ["TopMetal2", 4229.18, 1735.03], ["TopMetal2", 2.50, 1785.03], ["TopMetal2", 4229.18, 1785.03],
-    ["TopMetal2", 2.50, 1835.03], ["TopMetal2", 4229.18, 1835.03], ["TopMetal2", 2.50, 1885.03], ["TopMetal2", 4229.18, 1885.03],
-    ["TopMetal2", 2.50, 1935.03], ["TopMetal2", 4229.18, 1935.03], ["TopMetal2", 2.50, 1985.03], ["TopMetal2", 4229.18, 1985.03],
-    ["TopMetal2", 2.50, 2035.03], ["TopMetal2", 4229.18, 2035.03], ["TopMetal2", 2.50, 2085.03], ["TopMetal2", 4229.18, 2085.03],
+    ["TopMetal2", 2.50, 78.07], ["TopMetal2", 3713.66, 78.07], ["TopMetal2", 2.50, 128.07], ["TopMetal2", 3713.66, 128.07],
+    ["TopMetal2", 2.50, 178.07], ["TopMetal2", 3713.66, 178.07], ["TopMetal2", 2.50, 228.07], ["TopMetal2", 3713.66, 228.07],
+    ["TopMetal2", 2.50, 278.07], ["TopMetal2", 3713.66, 278.07], ["TopMetal2", 2.50, 328.07], ["TopMetal2", 3713.66, 328.07],
+    ["TopMetal2", 2.50, 378.07], ["TopMetal2", 3713.66, 378.07], ["TopMetal2", 2.50, 428.07], ["TopMetal2", 3713.66, 428.07],
+    ["TopMetal2", 2.50, 478.07], ["TopMetal2", 3713.66, 478.07], ["TopMetal2", 2.50, 528.07], ["TopMetal2", 3713.66, 528.07],
+    ["TopMetal2", 2.50, 578.07], ["TopMetal2", 3713.66, 578.07], ["TopMetal2", 2.50, 628.07], ["TopMetal2", 3713.66, 628.07],
+    ["TopMetal2", 2.50, 678.07], ["TopMetal2", 3713.66, 678.07], ["TopMetal2", 2.50, 728.07], ["TopMetal2", 3713.66, 728.07],
+    ["TopMetal2", 2.50, 778.07], ["TopMetal2", 3713.66, 778.07], ["TopMetal2", 2.50, 828.07], ["TopMetal2", 3713.66, 828.07],
+    ["TopMetal2", 2.50, 878.07], ["TopMetal2", 3713.66, 878.07], ["TopMetal2", 2.50, 928.07], ["TopMetal2", 3713.66, 928.07],
+    ["TopMetal2", 2.50, 978.07], ["TopMetal2", 3713.66, 978.07], ["TopMetal2", 2.50, 1028.07], ["TopMetal2", 3713.66, 1028.07],
+    ["TopMetal2", 2.50, 1078.07], ["TopMetal2", 3713.66, 1078.07], ["TopMetal2", 2.50, 1128.07], ["TopMetal2", 3713.66, 1128.07],
+    ["TopMetal2", 2.50, 1178.07], ["TopMetal2", 3713.66, 1178.07], ["TopMetal2", 2.50, 1228.07], ["TopMetal2", 3713.66, 1228.07],
+    ["TopMetal2", 2.50, 1278.07], ["TopMetal2", 3713.66, 1278.07], ["TopMetal2", 2.50, 1328.07], ["TopMetal2", 3713.66, 1328.07],
+    ["TopMetal2", 2.50, 1378.07], ["TopMetal2", 3713.66, 1378.07], ["TopMetal2", 2.50, 1428.07], ["TopMetal2", 3713.66, 1428.07],
+    ["TopMetal2", 2.50, 1478.07], ["TopMetal2", 3713.66, 1478.07], ["TopMetal2", 2.50, 1528.07], ["TopMetal2", 3713.66, 1528.07],
+    ["TopMetal2", 2.50, 1578.07], ["TopMetal2", 3713.66, 1578.07], ["TopMetal2", 2.50, 1628.07], ["TopMetal2", 3713.66, 1628.07],
+    ["TopMetal2", 2.50, 1678.07], ["TopMetal2", 3713.66, 1678.07], ["TopMetal2", 2.50, 1728.07], ["TopMetal2", 3713.66, 1728.07],
+    ["TopMetal2", 2.50, 1778.07], ["TopMetal2", 3713.66, 1778.07], ["TopMetal2", 2.50, 1828.07], ["TopMetal2", 3713.66, 1828.07],
 ]
 sources.VSS = [
-    ["TopMetal2", 2.50, 10.03], ["TopMetal2", 4229.18, 10.03], ["TopMetal2", 2.50, 60.03], ["TopMetal2", 4229.18, 60.03],
-    ["TopMetal2", 2.50, 110.03], ["TopMetal2", 4229.18, 110.03], ["TopMetal2", 2.50, 160.03], ["TopMetal2", 4229.18, 160.03],
-    ["TopMetal2", 2.50, 210.03], ["TopMetal2", 4229.18, 210.03], ["TopMetal2", 2.50, 260.03], ["TopMetal2", 4229.18, 260.03],
-    ["TopMetal2", 2.50, 310.03], ["TopMetal2", 4229.18, 310.03], ["TopMetal2", 2.50, 360.03], ["TopMetal2", 4229.18, 360.03],
-    ["TopMetal2", 2.50, 410.03], ["TopMetal2", 4229.18, 410.03], ["TopMetal2", 2.50, 460.03], ["TopMetal2", 4229.18, 460.03],
-    ["TopMetal2", 2.50, 510.03], ["TopMetal2", 4229.18, 510.03], ["TopMetal2", 2.50, 560.03], ["TopMetal2", 4229.18, 560.03],
-    ["TopMetal2", 2.50, 610.03], ["TopMetal2", 4229.18, 610.03], ["TopMetal2", 2.50, 660.03], ["TopMetal2", 4229.18, 660.03],
-    ["TopMetal2", 2.50, 710.03], ["TopMetal2", 4229.18, 710.03], ["TopMetal2", 2.50, 760.03], ["TopMetal2", 4229.18, 760.03],
-    ["TopMetal2", 2.50, 810.03], ["TopMetal2", 4229.18, 810.03], ["TopMetal2", 2.50, 860.03], ["TopMetal2", 4229.18, 860.03],
-    ["TopMetal2", 2.50, 910.03], ["TopMetal2", 4229.18, 910.03], ["TopMetal2", 2.50, 960.03], ["TopMetal2", 4229.18, 960.03],
-    ["TopMetal2", 2.50, 1010.03], ["TopMetal2", 4229.18, 1010.03], ["TopMetal2", 2.50, 1060.03], ["TopMetal2", 4229.18, 1060.03],
-    ["TopMetal2", 2.50, 1110.03], ["TopMetal2", 4229.18, 1110.03], ["TopMetal2", 2.50, 1160.03], ["TopMetal2", 4229.18, 1160.03],
-    ["TopMetal2", 2.50, 1210.03], ["TopMetal2", 4229.18, 1210.03], ["TopMetal2", 2.50, 1260.03], ["TopMetal2", 4229.18, 1260.03],
-    ["TopMetal2", 2.50, 1310.03], ["TopMetal2", 4229.18, 1310.03], ["TopMetal2", 2.50, 1360.03], ["TopMetal2", 4229.18, 1360.03],
-    ["TopMetal2", 2.50, 1410.03], ["TopMetal2", 4229.18, 1410.03], ["TopMetal2", 2.50, 1460.03], ["TopMetal2", 4229.18, 1460.03],
-    ["TopMetal2", 2.50, 1510.03], ["TopMetal2", 4229.18, 1510.03], ["TopMetal2", 2.50, 1560.03], ["TopMetal2", 4229.18, 1560.03],
-    ["TopMetal2", 2.50, 1610.03], ["TopMetal2", 4229.18, 1610.03], ["TopMetal2", 2.50, 1660.03], ["TopMetal2", 4229.18, 1660.03],
-    ["TopMetal2", 2.50, 1710.03], ["TopMetal2", 4229.18, 1710.03], ["TopMetal2", 2.50, 1760.03], ["TopMetal2", 4229.18, 1760.03],
-    ["TopMetal2", 2.50, 1810.03], ["TopMetal2", 4229.18, 1810.03], ["TopMetal2", 2.50, 1860.03], ["TopMetal2", 4229.18, 1860.03],
-    ["TopMetal2", 2.50, 1910.03], ["TopMetal2", 4229.18, 1910.03], ["TopMetal2", 2.50, 1960.03], ["TopMetal2", 4229.18, 1960.03],
-    ["TopMetal2", 2.50, 2010.03], ["TopMetal2", 4229.18, 2010.03], ["TopMetal2", 2.50, 2060.03], ["TopMetal2", 4229.18, 2060.03],
+    ["TopMetal2", 2.50, 53.07], ["TopMetal2", 3713.66, 53.07], ["TopMetal2", 2.50, 103.07], ["TopMetal2", 3713.66, 103.07],
+    ["TopMetal2", 2.50, 153.07], ["TopMetal2", 3713.66, 153.07], ["TopMetal2", 2.50, 203.07], ["TopMetal2", 3713.66, 203.07],
+    ["TopMetal2", 2.50, 253.07], ["TopMetal2", 3713.66, 253.07], ["TopMetal2", 2.50, 303.07], ["TopMetal2", 3713.66, 303.07],
+    ["TopMetal2", 2.50, 353.07], ["TopMetal2", 3713.66, 353.07], ["TopMetal2", 2.50, 403.07], ["TopMetal2", 3713.66, 403.07],
+    ["TopMetal2", 2.50, 453.07], ["TopMetal2", 3713.66, 453.07], ["TopMetal2", 2.50, 503.07], ["TopMetal2", 3713.66, 503.07],
+    ["TopMetal2", 2.50, 553.07], ["TopMetal2", 3713.66, 553.07], ["TopMetal2", 2.50, 603.07], ["TopMetal2", 3713.66, 603.07],
+    ["TopMetal2", 2.50, 653.07], ["TopMetal2", 3713.66, 653.07], ["TopMetal2", 2.50, 703.07], ["TopMetal2", 3713.66, 703.07],
+    ["TopMetal2", 2.50, 753.07], ["TopMetal2", 3713.66, 753.07], ["TopMetal2", 2.50, 803.07], ["TopMetal2", 3713.66, 803.07],
+    ["TopMetal2", 2.50, 853.07], ["TopMetal2", 3713.66, 853.07], ["TopMetal2", 2.50, 903.07], ["TopMetal2", 3713.66, 903.07],
+    ["TopMetal2", 2.50, 953.07], ["TopMetal2", 3713.66, 953.07], ["TopMetal2", 2.50, 1003.07], ["TopMetal2", 3713.66, 1003.07],
+    ["TopMetal2", 2.50, 1053.07], ["TopMetal2", 3713.66, 1053.07], ["TopMetal2", 2.50, 1103.07], ["TopMetal2", 3713.66, 1103.07],
+    ["TopMetal2", 2.50, 1153.07], ["TopMetal2", 3713.66, 1153.07], ["TopMetal2", 2.50, 1203.07], ["TopMetal2", 3713.66, 1203.07],
+    ["TopMetal2", 2.50, 1253.07], ["TopMetal2", 3713.66, 1253.07], ["TopMetal2", 2.50, 1303.07], ["TopMetal2", 3713.66, 1303.07],
+    ["TopMetal2", 2.50, 1353.07], ["TopMetal2", 3713.66, 1353.07], ["TopMetal2", 2.50, 1403.07], ["TopMetal2", 3713.66, 1403.07],
+    ["TopMetal2", 2.50, 1453.07], ["TopMetal2", 3713.66, 1453.07], ["TopMetal2", 2.50, 1503.07], ["TopMetal2", 3713.66, 1503.07],
+    ["TopMetal2", 2.50, 1553.07], ["TopMetal2", 3713.66, 1553.07], ["TopMetal2", 2.50, 1603.07], ["TopMetal2", 3713.66, 1603.07],
+    ["TopMetal2", 2.50, 1653.07], ["TopMetal2", 3713.66, 1653.07], ["TopMetal2", 2.50, 1703.07], ["TopMetal2", 3713.66, 1703.07],
+    ["TopMetal2", 2.50, 1753.07], ["TopMetal2", 3713.66, 1753.07], ["TopMetal2", 2.50, 1803.07], ["TopMetal2", 3713.66, 1803.07],
 ]
+
+# Release 1.2's target: the block in at most 7.0 mm2, with four SRAM columns
+# in the band and nearer-square tiles (Implementation notes, "Outline"). The
+# specification's locked limit of 8,955,000 um2 stays as it is; this goal is
+# the tighter of the two.
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
 
 # Scan flops replace the RTL's flops at the floorplan, and the flow stitches
 # chains 12 to 15 to their ports, which the RTL ties low

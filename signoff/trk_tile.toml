@@ -56,128 +56,132 @@ output_pct = [0.0, 50.0]
 # the crossings over tile 0, in the tile's own coordinates.
 [power]
 sources.VDD = [
-    ["Metal5", 34.88, 40.98], ["Metal5", 84.64, 40.98], ["Metal5", 134.40, 40.98], ["Metal5", 184.16, 40.98],
-    ["Metal5", 233.92, 40.98], ["Metal5", 283.68, 40.98], ["Metal5", 333.44, 40.98], ["Metal5", 383.20, 40.98],
-    ["Metal5", 432.96, 40.98], ["Metal5", 482.72, 40.98], ["Metal5", 532.48, 40.98], ["Metal5", 582.24, 40.98],
-    ["Metal5", 632.00, 40.98], ["Metal5", 681.76, 40.98], ["Metal5", 731.52, 40.98], ["Metal5", 781.28, 40.98],
-    ["Metal5", 831.04, 40.98], ["Metal5", 880.80, 40.98], ["Metal5", 930.56, 40.98], ["Metal5", 980.32, 40.98],
-    ["Metal5", 1030.08, 40.98], ["Metal5", 1079.84, 40.98], ["Metal5", 1129.60, 40.98], ["Metal5", 1179.36, 40.98],
-    ["Metal5", 1229.12, 40.98], ["Metal5", 1278.88, 40.98], ["Metal5", 34.88, 91.38], ["Metal5", 84.64, 91.38],
-    ["Metal5", 134.40, 91.38], ["Metal5", 184.16, 91.38], ["Metal5", 233.92, 91.38], ["Metal5", 283.68, 91.38],
-    ["Metal5", 333.44, 91.38], ["Metal5", 383.20, 91.38], ["Metal5", 432.96, 91.38], ["Metal5", 482.72, 91.38],
-    ["Metal5", 532.48, 91.38], ["Metal5", 582.24, 91.38], ["Metal5", 632.00, 91.38], ["Metal5", 681.76, 91.38],
-    ["Metal5", 731.52, 91.38], ["Metal5", 781.28, 91.38], ["Metal5", 831.04, 91.38], ["Metal5", 880.80, 91.38],
-    ["Metal5", 930.56, 91.38], ["Metal5", 980.32, 91.38], ["Metal5", 1030.08, 91.38], ["Metal5", 1079.84, 91.38],
-    ["Metal5", 1129.60, 91.38], ["Metal5", 1179.36, 91.38], ["Metal5", 1229.12, 91.38], ["Metal5", 1278.88, 91.38],
-    ["Metal5", 34.88, 141.78], ["Metal5", 84.64, 141.78], ["Metal5", 134.40, 141.78], ["Metal5", 184.16, 141.78],
-    ["Metal5", 233.92, 141.78], ["Metal5", 283.68, 141.78], ["Metal5", 333.44, 141.78], ["Metal5", 383.20, 141.78],
-    ["Metal5", 432.96, 141.78], ["Metal5", 482.72, 141.78], ["Metal5", 532.48, 141.78], ["Metal5", 582.24, 141.78],
-    ["Metal5", 632.00, 141.78], ["Metal5", 681.76, 141.78], ["Metal5", 731.52, 141.78], ["Metal5", 781.28, 141.78],
-    ["Metal5", 831.04, 141.78], ["Metal5", 880.80, 141.78], ["Metal5", 930.56, 141.78], ["Metal5", 980.32, 141.78],
-    ["Metal5", 1030.08, 141.78], ["Metal5", 1079.84, 141.78], ["Metal5", 1129.60, 141.78], ["Metal5", 1179.36, 141.78],
-    ["Metal5", 1229.12, 141.78], ["Metal5", 1278.88, 141.78], ["Metal5", 34.88, 192.18], ["Metal5", 84.64, 192.18],
-    ["Metal5", 134.40, 192.18], ["Metal5", 184.16, 192.18], ["Metal5", 233.92, 192.18], ["Metal5", 283.68, 192.18],
-    ["Metal5", 333.44, 192.18], ["Metal5", 383.20, 192.18], ["Metal5", 432.96, 192.18], ["Metal5", 482.72, 192.18],
-    ["Metal5", 532.48, 192.18], ["Metal5", 582.24, 192.18], ["Metal5", 632.00, 192.18], ["Metal5", 681.76, 192.18],
-    ["Metal5", 731.52, 192.18], ["Metal5", 781.28, 192.18], ["Metal5", 831.04, 192.18], ["Metal5", 880.80, 192.18],
-    ["Metal5", 930.56, 192.18], ["Metal5", 980.32, 192.18], ["Metal5", 1030.08, 192.18], ["Metal5", 1079.84, 192.18],
-    ["Metal5", 1129.60, 192.18], ["Metal5", 1179.36, 192.18], ["Metal5", 1229.12, 192.18], ["Metal5", 1278.88, 192.18],
-    ["Metal5", 34.88, 242.58], ["Metal5", 84.64, 242.58], ["Metal5", 134.40, 242.58], ["Metal5", 184.16, 242.58],
-    ["Metal5", 233.92, 242.58], ["Metal5", 283.68, 242.58], ["Metal5", 333.44, 242.58], ["Metal5", 383.20, 242.58],
-    ["Metal5", 432.96, 242.58], ["Metal5", 482.72, 242.58], ["Metal5", 532.48, 242.58], ["Metal5", 582.24, 242.58],
-    ["Metal5", 632.00, 242.58], ["Metal5", 681.76, 242.58], ["Metal5", 731.52, 242.58], ["Metal5", 781.28, 242.58],
-    ["Metal5", 831.04, 242.58], ["Metal5", 880.80, 242.58], ["Metal5", 930.56, 242.58], ["Metal5", 980.32, 242.58],
-    ["Metal5", 1030.08, 242.58], ["Metal5", 1079.84, 242.58], ["Metal5", 1129.60, 242.58], ["Metal5", 1179.36, 242.58],
-    ["Metal5", 1229.12, 242.58], ["Metal5", 1278.88, 242.58], ["Metal5", 34.88, 292.98], ["Metal5", 84.64, 292.98],
-    ["Metal5", 134.40, 292.98], ["Metal5", 184.16, 292.98], ["Metal5", 233.92, 292.98], ["Metal5", 283.68, 292.98],
-    ["Metal5", 333.44, 292.98], ["Metal5", 383.20, 292.98], ["Metal5", 432.96, 292.98], ["Metal5", 482.72, 292.98],
-    ["Metal5", 532.48, 292.98], ["Metal5", 582.24, 292.98], ["Metal5", 632.00, 292.98], ["Metal5", 681.76, 292.98],
-    ["Metal5", 731.52, 292.98], ["Metal5", 781.28, 292.98], ["Metal5", 831.04, 292.98], ["Metal5", 880.80, 292.98],
-    ["Metal5", 930.56, 292.98], ["Metal5", 980.32, 292.98], ["Metal5", 1030.08, 292.98], ["Metal5", 1079.84, 292.98],
-    ["Metal5", 1129.60, 292.98], ["Metal5", 1179.36, 292.98], ["Metal5", 1229.12, 292.98], ["Metal5", 1278.88, 292.98],
-    ["Metal5", 34.88, 343.38], ["Metal5", 84.64, 343.38], ["Metal5", 134.40, 343.38], ["Metal5", 184.16, 343.38],
-    ["Metal5", 233.92, 343.38], ["Metal5", 283.68, 343.38], ["Metal5", 333.44, 343.38], ["Metal5", 383.20, 343.38],
-    ["Metal5", 432.96, 343.38], ["Metal5", 482.72, 343.38], ["Metal5", 532.48, 343.38], ["Metal5", 582.24, 343.38],
-    ["Metal5", 632.00, 343.38], ["Metal5", 681.76, 343.38], ["Metal5", 731.52, 343.38], ["Metal5", 781.28, 343.38],
-    ["Metal5", 831.04, 343.38], ["Metal5", 880.80, 343.38], ["Metal5", 930.56, 343.38], ["Metal5", 980.32, 343.38],
-    ["Metal5", 1030.08, 343.38], ["Metal5", 1079.84, 343.38], ["Metal5", 1129.60, 343.38], ["Metal5", 1179.36, 343.38],
-    ["Metal5", 1229.12, 343.38], ["Metal5", 1278.88, 343.38], ["Metal5", 34.88, 393.78], ["Metal5", 84.64, 393.78],
-    ["Metal5", 134.40, 393.78], ["Metal5", 184.16, 393.78], ["Metal5", 233.92, 393.78], ["Metal5", 283.68, 393.78],
-    ["Metal5", 333.44, 393.78], ["Metal5", 383.20, 393.78], ["Metal5", 432.96, 393.78], ["Metal5", 482.72, 393.78],
-    ["Metal5", 532.48, 393.78], ["Metal5", 582.24, 393.78], ["Metal5", 632.00, 393.78], ["Metal5", 681.76, 393.78],
-    ["Metal5", 731.52, 393.78], ["Metal5", 781.28, 393.78], ["Metal5", 831.04, 393.78], ["Metal5", 880.80, 393.78],
-    ["Metal5", 930.56, 393.78], ["Metal5", 980.32, 393.78], ["Metal5", 1030.08, 393.78], ["Metal5", 1079.84, 393.78],
-    ["Metal5", 1129.60, 393.78], ["Metal5", 1179.36, 393.78], ["Metal5", 1229.12, 393.78], ["Metal5", 1278.88, 393.78],
-    ["Metal5", 34.88, 444.18], ["Metal5", 84.64, 444.18], ["Metal5", 134.40, 444.18], ["Metal5", 184.16, 444.18],
-    ["Metal5", 233.92, 444.18], ["Metal5", 283.68, 444.18], ["Metal5", 333.44, 444.18], ["Metal5", 383.20, 444.18],
-    ["Metal5", 432.96, 444.18], ["Metal5", 482.72, 444.18], ["Metal5", 532.48, 444.18], ["Metal5", 582.24, 444.18],
-    ["Metal5", 632.00, 444.18], ["Metal5", 681.76, 444.18], ["Metal5", 731.52, 444.18], ["Metal5", 781.28, 444.18],
-    ["Metal5", 831.04, 444.18], ["Metal5", 880.80, 444.18], ["Metal5", 930.56, 444.18], ["Metal5", 980.32, 444.18],
-    ["Metal5", 1030.08, 444.18], ["Metal5", 1079.84, 444.18], ["Metal5", 1129.60, 444.18], ["Metal5", 1179.36, 444.18],
-    ["Metal5", 1229.12, 444.18], ["Metal5", 1278.88, 444.18],
+    ["Metal5", 33.94, 40.98], ["Metal5", 82.76, 40.98], ["Metal5", 131.58, 40.98], ["Metal5", 180.40, 40.98],
+    ["Metal5", 229.22, 40.98], ["Metal5", 278.04, 40.98], ["Metal5", 326.86, 40.98], ["Metal5", 375.68, 40.98],
+    ["Metal5", 424.50, 40.98], ["Metal5", 473.32, 40.98], ["Metal5", 522.14, 40.98], ["Metal5", 570.96, 40.98],
+    ["Metal5", 619.78, 40.98], ["Metal5", 668.60, 40.98], ["Metal5", 717.42, 40.98], ["Metal5", 766.24, 40.98],
+    ["Metal5", 815.06, 40.98], ["Metal5", 863.88, 40.98], ["Metal5", 912.70, 40.98], ["Metal5", 961.52, 40.98],
+    ["Metal5", 1010.34, 40.98], ["Metal5", 1059.16, 40.98], ["Metal5", 1107.98, 40.98], ["Metal5", 33.94, 91.38],
+    ["Metal5", 82.76, 91.38], ["Metal5", 131.58, 91.38], ["Metal5", 180.40, 91.38], ["Metal5", 229.22, 91.38],
+    ["Metal5", 278.04, 91.38], ["Metal5", 326.86, 91.38], ["Metal5", 375.68, 91.38], ["Metal5", 424.50, 91.38],
+    ["Metal5", 473.32, 91.38], ["Metal5", 522.14, 91.38], ["Metal5", 570.96, 91.38], ["Metal5", 619.78, 91.38],
+    ["Metal5", 668.60, 91.38], ["Metal5", 717.42, 91.38], ["Metal5", 766.24, 91.38], ["Metal5", 815.06, 91.38],
+    ["Metal5", 863.88, 91.38], ["Metal5", 912.70, 91.38], ["Metal5", 961.52, 91.38], ["Metal5", 1010.34, 91.38],
+    ["Metal5", 1059.16, 91.38], ["Metal5", 1107.98, 91.38], ["Metal5", 33.94, 141.78], ["Metal5", 82.76, 141.78],
+    ["Metal5", 131.58, 141.78], ["Metal5", 180.40, 141.78], ["Metal5", 229.22, 141.78], ["Metal5", 278.04, 141.78],
+    ["Metal5", 326.86, 141.78], ["Metal5", 375.68, 141.78], ["Metal5", 424.50, 141.78], ["Metal5", 473.32, 141.78],
+    ["Metal5", 522.14, 141.78], ["Metal5", 570.96, 141.78], ["Metal5", 619.78, 141.78], ["Metal5", 668.60, 141.78],
+    ["Metal5", 717.42, 141.78], ["Metal5", 766.24, 141.78], ["Metal5", 815.06, 141.78], ["Metal5", 863.88, 141.78],
+    ["Metal5", 912.70, 141.78], ["Metal5", 961.52, 141.78], ["Metal5", 1010.34, 141.78], ["Metal5", 1059.16, 141.78],
+    ["Metal5", 1107.98, 141.78], ["Metal5", 33.94, 192.18], ["Metal5", 82.76, 192.18], ["Metal5", 131.58, 192.18],
+    ["Metal5", 180.40, 192.18], ["Metal5", 229.22, 192.18], ["Metal5", 278.04, 192.18], ["Metal5", 326.86, 192.18],
+    ["Metal5", 375.68, 192.18], ["Metal5", 424.50, 192.18], ["Metal5", 473.32, 192.18], ["Metal5", 522.14, 192.18],
+    ["Metal5", 570.96, 192.18], ["Metal5", 619.78, 192.18], ["Metal5", 668.60, 192.18], ["Metal5", 717.42, 192.18],
+    ["Metal5", 766.24, 192.18], ["Metal5", 815.06, 192.18], ["Metal5", 863.88, 192.18], ["Metal5", 912.70, 192.18],
+    ["Metal5", 961.52, 192.18], ["Metal5", 1010.34, 192.18], ["Metal5", 1059.16, 192.18], ["Metal5", 1107.98, 192.18],
+    ["Metal5", 33.94, 242.58], ["Metal5", 82.76, 242.58], ["Metal5", 131.58, 242.58], ["Metal5", 180.40, 242.58],
+    ["Metal5", 229.22, 242.58], ["Metal5", 278.04, 242.58], ["Metal5", 326.86, 242.58], ["Metal5", 375.68, 242.58],
+    ["Metal5", 424.50, 242.58], ["Metal5", 473.32, 242.58], ["Metal5", 522.14, 242.58], ["Metal5", 570.96, 242.58],
+    ["Metal5", 619.78, 242.58], ["Metal5", 668.60, 242.58], ["Metal5", 717.42, 242.58], ["Metal5", 766.24, 242.58],
+    ["Metal5", 815.06, 242.58], ["Metal5", 863.88, 242.58], ["Metal5", 912.70, 242.58], ["Metal5", 961.52, 242.58],
+    ["Metal5", 1010.34, 242.58], ["Metal5", 1059.16, 242.58], ["Metal5", 1107.98, 242.58], ["Metal5", 33.94, 292.98],
+    ["Metal5", 82.76, 292.98], ["Metal5", 131.58, 292.98], ["Metal5", 180.40, 292.98], ["Metal5", 229.22, 292.98],
+    ["Metal5", 278.04, 292.98], ["Metal5", 326.86, 292.98], ["Metal5", 375.68, 292.98], ["Metal5", 424.50, 292.98],
+    ["Metal5", 473.32, 292.98], ["Metal5", 522.14, 292.98], ["Metal5", 570.96, 292.98], ["Metal5", 619.78, 292.98],
+    ["Metal5", 668.60, 292.98], ["Metal5", 717.42, 292.98], ["Metal5", 766.24, 292.98], ["Metal5", 815.06, 292.98],
+    ["Metal5", 863.88, 292.98], ["Metal5", 912.70, 292.98], ["Metal5", 961.52, 292.98], ["Metal5", 1010.34, 292.98],
+    ["Metal5", 1059.16, 292.98], ["Metal5", 1107.98, 292.98], ["Metal5", 33.94, 343.38], ["Metal5", 82.76, 343.38],
+    ["Metal5", 131.58, 343.38], ["Metal5", 180.40, 343.38], ["Metal5", 229.22, 343.38], ["Metal5", 278.04, 343.38],
+    ["Metal5", 326.86, 343.38], ["Metal5", 375.68, 343.38], ["Metal5", 424.50, 343.38], ["Metal5", 473.32, 343.38],
+    ["Metal5", 522.14, 343.38], ["Metal5", 570.96, 343.38], ["Metal5", 619.78, 343.38], ["Metal5", 668.60, 343.38],
+    ["Metal5", 717.42, 343.38], ["Metal5", 766.24, 343.38], ["Metal5", 815.06, 343.38], ["Metal5", 863.88, 343.38],
+    ["Metal5", 912.70, 343.38], ["Metal5", 961.52, 343.38], ["Metal5", 1010.34, 343.38], ["Metal5", 1059.16, 343.38],
+    ["Metal5", 1107.98, 343.38], ["Metal5", 33.94, 393.78], ["Metal5", 82.76, 393.78], ["Metal5", 131.58, 393.78],
+    ["Metal5", 180.40, 393.78], ["Metal5", 229.22, 393.78], ["Metal5", 278.04, 393.78], ["Metal5", 326.86, 393.78],
+    ["Metal5", 375.68, 393.78], ["Metal5", 424.50, 393.78], ["Metal5", 473.32, 393.78], ["Metal5", 522.14, 393.78],
+    ["Metal5", 570.96, 393.78], ["Metal5", 619.78, 393.78], ["Metal5", 668.60, 393.78], ["Metal5", 717.42, 393.78],
+    ["Metal5", 766.24, 393.78], ["Metal5", 815.06, 393.78], ["Metal5", 863.88, 393.78], ["Metal5", 912.70, 393.78],
+    ["Metal5", 961.52, 393.78], ["Metal5", 1010.34, 393.78], ["Metal5", 1059.16, 393.78], ["Metal5", 1107.98, 393.78],
+    ["Metal5", 33.94, 444.18], ["Metal5", 82.76, 444.18], ["Metal5", 131.58, 444.18], ["Metal5", 180.40, 444.18],
+    ["Metal5", 229.22, 444.18], ["Metal5", 278.04, 444.18], ["Metal5", 326.86, 444.18], ["Metal5", 375.68, 444.18],
+    ["Metal5", 424.50, 444.18], ["Metal5", 473.32, 444.18], ["Metal5", 522.14, 444.18], ["Metal5", 570.96, 444.18],
+    ["Metal5", 619.78, 444.18], ["Metal5", 668.60, 444.18], ["Metal5", 717.42, 444.18], ["Metal5", 766.24, 444.18],
+    ["Metal5", 815.06, 444.18], ["Metal5", 863.88, 444.18], ["Metal5", 912.70, 444.18], ["Metal5", 961.52, 444.18],
+    ["Metal5", 1010.34, 444.18], ["Metal5", 1059.16, 444.18], ["Metal5", 1107.98, 444.18], ["Metal5", 33.94, 494.58],
+    ["Metal5", 82.76, 494.58], ["Metal5", 131.58, 494.58], ["Metal5", 180.40, 494.58], ["Metal5", 229.22, 494.58],
+    ["Metal5", 278.04, 494.58], ["Metal5", 326.86, 494.58], ["Metal5", 375.68, 494.58], ["Metal5", 424.50, 494.58],
+    ["Metal5", 473.32, 494.58], ["Metal5", 522.14, 494.58], ["Metal5", 570.96, 494.58], ["Metal5", 619.78, 494.58],
+    ["Metal5", 668.60, 494.58], ["Metal5", 717.42, 494.58], ["Metal5", 766.24, 494.58], ["Metal5", 815.06, 494.58],
+    ["Metal5", 863.88, 494.58], ["Metal5", 912.70, 494.58], ["Metal5", 961.52, 494.58], ["Metal5", 1010.34, 494.58],
+    ["Metal5", 1059.16, 494.58], ["Metal5", 1107.98, 494.58],
 ]
 sources.VSS = [
-    ["Metal5", 10.00, 15.78], ["Metal5", 59.76, 15.78], ["Metal5", 109.52, 15.78], ["Metal5", 159.28, 15.78],
-    ["Metal5", 209.04, 15.78], ["Metal5", 258.80, 15.78], ["Metal5", 308.56, 15.78], ["Metal5", 358.32, 15.78],
-    ["Metal5", 408.08, 15.78], ["Metal5", 457.84, 15.78], ["Metal5", 507.60, 15.78], ["Metal5", 557.36, 15.78],
-    ["Metal5", 607.12, 15.78], ["Metal5", 656.88, 15.78], ["Metal5", 706.64, 15.78], ["Metal5", 756.40, 15.78],
-    ["Metal5", 806.16, 15.78], ["Metal5", 855.92, 15.78], ["Metal5", 905.68, 15.78], ["Metal5", 955.44, 15.78],
-    ["Metal5", 1005.20, 15.78], ["Metal5", 1054.96, 15.78], ["Metal5", 1104.72, 15.78], ["Metal5", 1154.48, 15.78],
-    ["Metal5", 1204.24, 15.78], ["Metal5", 1254.00, 15.78], ["Metal5", 1303.76, 15.78], ["Metal5", 10.00, 66.18],
-    ["Metal5", 59.76, 66.18], ["Metal5", 109.52, 66.18], ["Metal5", 159.28, 66.18], ["Metal5", 209.04, 66.18],
-    ["Metal5", 258.80, 66.18], ["Metal5", 308.56, 66.18], ["Metal5", 358.32, 66.18], ["Metal5", 408.08, 66.18],
-    ["Metal5", 457.84, 66.18], ["Metal5", 507.60, 66.18], ["Metal5", 557.36, 66.18], ["Metal5", 607.12, 66.18],
-    ["Metal5", 656.88, 66.18], ["Metal5", 706.64, 66.18], ["Metal5", 756.40, 66.18], ["Metal5", 806.16, 66.18],
-    ["Metal5", 855.92, 66.18], ["Metal5", 905.68, 66.18], ["Metal5", 955.44, 66.18], ["Metal5", 1005.20, 66.18],
-    ["Metal5", 1054.96, 66.18], ["Metal5", 1104.72, 66.18], ["Metal5", 1154.48, 66.18], ["Metal5", 1204.24, 66.18],
-    ["Metal5", 1254.00, 66.18], ["Metal5", 1303.76, 66.18], ["Metal5", 10.00, 116.58], ["Metal5", 59.76, 116.58],
-    ["Metal5", 109.52, 116.58], ["Metal5", 159.28, 116.58], ["Metal5", 209.04, 116.58], ["Metal5", 258.80, 116.58],
-    ["Metal5", 308.56, 116.58], ["Metal5", 358.32, 116.58], ["Metal5", 408.08, 116.58], ["Metal5", 457.84, 116.58],
-    ["Metal5", 507.60, 116.58], ["Metal5", 557.36, 116.58], ["Metal5", 607.12, 116.58], ["Metal5", 656.88, 116.58],
-    ["Metal5", 706.64, 116.58], ["Metal5", 756.40, 116.58], ["Metal5", 806.16, 116.58], ["Metal5", 855.92, 116.58],
-    ["Metal5", 905.68, 116.58], ["Metal5", 955.44, 116.58], ["Metal5", 1005.20, 116.58], ["Metal5", 1054.96, 116.58],
-    ["Metal5", 1104.72, 116.58], ["Metal5", 1154.48, 116.58], ["Metal5", 1204.24, 116.58], ["Metal5", 1254.00, 116.58],
-    ["Metal5", 1303.76, 116.58], ["Metal5", 10.00, 166.98], ["Metal5", 59.76, 166.98], ["Metal5", 109.52, 166.98],
-    ["Metal5", 159.28, 166.98], ["Metal5", 209.04, 166.98], ["Metal5", 258.80, 166.98], ["Metal5", 308.56, 166.98],
-    ["Metal5", 358.32, 166.98], ["Metal5", 408.08, 166.98], ["Metal5", 457.84, 166.98], ["Metal5", 507.60, 166.98],
-    ["Metal5", 557.36, 166.98], ["Metal5", 607.12, 166.98], ["Metal5", 656.88, 166.98], ["Metal5", 706.64, 166.98],
-    ["Metal5", 756.40, 166.98], ["Metal5", 806.16, 166.98], ["Metal5", 855.92, 166.98], ["Metal5", 905.68, 166.98],
-    ["Metal5", 955.44, 166.98], ["Metal5", 1005.20, 166.98], ["Metal5", 1054.96, 166.98], ["Metal5", 1104.72, 166.98],
-    ["Metal5", 1154.48, 166.98], ["Metal5", 1204.24, 166.98], ["Metal5", 1254.00, 166.98], ["Metal5", 1303.76, 166.98],
-    ["Metal5", 10.00, 217.38], ["Metal5", 59.76, 217.38], ["Metal5", 109.52, 217.38], ["Metal5", 159.28, 217.38],
-    ["Metal5", 209.04, 217.38], ["Metal5", 258.80, 217.38], ["Metal5", 308.56, 217.38], ["Metal5", 358.32, 217.38],
-    ["Metal5", 408.08, 217.38], ["Metal5", 457.84, 217.38], ["Metal5", 507.60, 217.38], ["Metal5", 557.36, 217.38],
-    ["Metal5", 607.12, 217.38], ["Metal5", 656.88, 217.38], ["Metal5", 706.64, 217.38], ["Metal5", 756.40, 217.38],
-    ["Metal5", 806.16, 217.38], ["Metal5", 855.92, 217.38], ["Metal5", 905.68, 217.38], ["Metal5", 955.44, 217.38],
-    ["Metal5", 1005.20, 217.38], ["Metal5", 1054.96, 217.38], ["Metal5", 1104.72, 217.38], ["Metal5", 1154.48, 217.38],
-    ["Metal5", 1204.24, 217.38], ["Metal5", 1254.00, 217.38], ["Metal5", 1303.76, 217.38], ["Metal5", 10.00, 267.78],
-    ["Metal5", 59.76, 267.78], ["Metal5", 109.52, 267.78], ["Metal5", 159.28, 267.78], ["Metal5", 209.04, 267.78],
-    ["Metal5", 258.80, 267.78], ["Metal5", 308.56, 267.78], ["Metal5", 358.32, 267.78], ["Metal5", 408.08, 267.78],
-    ["Metal5", 457.84, 267.78], ["Metal5", 507.60, 267.78], ["Metal5", 557.36, 267.78], ["Metal5", 607.12, 267.78],
-    ["Metal5", 656.88, 267.78], ["Metal5", 706.64, 267.78], ["Metal5", 756.40, 267.78], ["Metal5", 806.16, 267.78],
-    ["Metal5", 855.92, 267.78], ["Metal5", 905.68, 267.78], ["Metal5", 955.44, 267.78], ["Metal5", 1005.20, 267.78],
-    ["Metal5", 1054.96, 267.78], ["Metal5", 1104.72, 267.78], ["Metal5", 1154.48, 267.78], ["Metal5", 1204.24, 267.78],
-    ["Metal5", 1254.00, 267.78], ["Metal5", 1303.76, 267.78], ["Metal5", 10.00, 318.18], ["Metal5", 59.76, 318.18],
-    ["Metal5", 109.52, 318.18], ["Metal5", 159.28, 318.18], ["Metal5", 209.04, 318.18], ["Metal5", 258.80, 318.18],
-    ["Metal5", 308.56, 318.18], ["Metal5", 358.32, 318.18], ["Metal5", 408.08, 318.18], ["Metal5", 457.84, 318.18],
-    ["Metal5", 507.60, 318.18], ["Metal5", 557.36, 318.18], ["Metal5", 607.12, 318.18], ["Metal5", 656.88, 318.18],
-    ["Metal5", 706.64, 318.18], ["Metal5", 756.40, 318.18], ["Metal5", 806.16, 318.18], ["Metal5", 855.92, 318.18],
-    ["Metal5", 905.68, 318.18], ["Metal5", 955.44, 318.18], ["Metal5", 1005.20, 318.18], ["Metal5", 1054.96, 318.18],
-    ["Metal5", 1104.72, 318.18], ["Metal5", 1154.48, 318.18], ["Metal5", 1204.24, 318.18], ["Metal5", 1254.00, 318.18],
-    ["Metal5", 1303.76, 318.18], ["Metal5", 10.00, 368.58], ["Metal5", 59.76, 368.58], ["Metal5", 109.52, 368.58],
-    ["Metal5", 159.28, 368.58], ["Metal5", 209.04, 368.58], ["Metal5", 258.80, 368.58], ["Metal5", 308.56, 368.58],
-    ["Metal5", 358.32, 368.58], ["Metal5", 408.08, 368.58], ["Metal5", 457.84, 368.58], ["Metal5", 507.60, 368.58],
-    ["Metal5", 557.36, 368.58], ["Metal5", 607.12, 368.58], ["Metal5", 656.88, 368.58], ["Metal5", 706.64, 368.58],
-    ["Metal5", 756.40, 368.58], ["Metal5", 806.16, 368.58], ["Metal5", 855.92, 368.58], ["Metal5", 905.68, 368.58],
-    ["Metal5", 955.44, 368.58], ["Metal5", 1005.20, 368.58], ["Metal5", 1054.96, 368.58], ["Metal5", 1104.72, 368.58],
-    ["Metal5", 1154.48, 368.58], ["Metal5", 1204.24, 368.58], ["Metal5", 1254.00, 368.58], ["Metal5", 1303.76, 368.58],
-    ["Metal5", 10.00, 418.98], ["Metal5", 59.76, 418.98], ["Metal5", 109.52, 418.98], ["Metal5", 159.28, 418.98],
-    ["Metal5", 209.04, 418.98], ["Metal5", 258.80, 418.98], ["Metal5", 308.56, 418.98], ["Metal5", 358.32, 418.98],
-    ["Metal5", 408.08, 418.98], ["Metal5", 457.84, 418.98], ["Metal5", 507.60, 418.98], ["Metal5", 557.36, 418.98],
-    ["Metal5", 607.12, 418.98], ["Metal5", 656.88, 418.98], ["Metal5", 706.64, 418.98], ["Metal5", 756.40, 418.98],
-    ["Metal5", 806.16, 418.98], ["Metal5", 855.92, 418.98], ["Metal5", 905.68, 418.98], ["Metal5", 955.44, 418.98],
-    ["Metal5", 1005.20, 418.98], ["Metal5", 1054.96, 418.98], ["Metal5", 1104.72, 418.98], ["Metal5", 1154.48, 418.98],
-    ["Metal5", 1204.24, 418.98], ["Metal5", 1254.00, 418.98], ["Metal5", 1303.76, 418.98],
+    ["Metal5", 9.53, 15.78], ["Metal5", 58.35, 15.78], ["Metal5", 107.17, 15.78], ["Metal5", 155.99, 15.78],
+    ["Metal5", 204.81, 15.78], ["Metal5", 253.63, 15.78], ["Metal5", 302.45, 15.78], ["Metal5", 351.27, 15.78],
+    ["Metal5", 400.09, 15.78], ["Metal5", 448.91, 15.78], ["Metal5", 497.73, 15.78], ["Metal5", 546.55, 15.78],
+    ["Metal5", 595.37, 15.78], ["Metal5", 644.19, 15.78], ["Metal5", 693.01, 15.78], ["Metal5", 741.83, 15.78],
+    ["Metal5", 790.65, 15.78], ["Metal5", 839.47, 15.78], ["Metal5", 888.29, 15.78], ["Metal5", 937.11, 15.78],
+    ["Metal5", 985.93, 15.78], ["Metal5", 1034.75, 15.78], ["Metal5", 1083.57, 15.78], ["Metal5", 1132.39, 15.78],
+    ["Metal5", 9.53, 66.18], ["Metal5", 58.35, 66.18], ["Metal5", 107.17, 66.18], ["Metal5", 155.99, 66.18],
+    ["Metal5", 204.81, 66.18], ["Metal5", 253.63, 66.18], ["Metal5", 302.45, 66.18], ["Metal5", 351.27, 66.18],
+    ["Metal5", 400.09, 66.18], ["Metal5", 448.91, 66.18], ["Metal5", 497.73, 66.18], ["Metal5", 546.55, 66.18],
+    ["Metal5", 595.37, 66.18], ["Metal5", 644.19, 66.18], ["Metal5", 693.01, 66.18], ["Metal5", 741.83, 66.18],
+    ["Metal5", 790.65, 66.18], ["Metal5", 839.47, 66.18], ["Metal5", 888.29, 66.18], ["Metal5", 937.11, 66.18],
+    ["Metal5", 985.93, 66.18], ["Metal5", 1034.75, 66.18], ["Metal5", 1083.57, 66.18], ["Metal5", 1132.39, 66.18],
+    ["Metal5", 9.53, 116.58], ["Metal5", 58.35, 116.58], ["Metal5", 107.17, 116.58], ["Metal5", 155.99, 116.58],
+    ["Metal5", 204.81, 116.58], ["Metal5", 253.63, 116.58], ["Metal5", 302.45, 116.58], ["Metal5", 351.27, 116.58],
+    ["Metal5", 400.09, 116.58], ["Metal5", 448.91, 116.58], ["Metal5", 497.73, 116.58], ["Metal5", 546.55, 116.58],
+    ["Metal5", 595.37, 116.58], ["Metal5", 644.19, 116.58], ["Metal5", 693.01, 116.58], ["Metal5", 741.83, 116.58],
+    ["Metal5", 790.65, 116.58], ["Metal5", 839.47, 116.58], ["Metal5", 888.29, 116.58], ["Metal5", 937.11, 116.58],
+    ["Metal5", 985.93, 116.58], ["Metal5", 1034.75, 116.58], ["Metal5", 1083.57, 116.58], ["Metal5", 1132.39, 116.58],
+    ["Metal5", 9.53, 166.98], ["Metal5", 58.35, 166.98], ["Metal5", 107.17, 166.98], ["Metal5", 155.99, 166.98],
+    ["Metal5", 204.81, 166.98], ["Metal5", 253.63, 166.98], ["Metal5", 302.45, 166.98], ["Metal5", 351.27, 166.98],
+    ["Metal5", 400.09, 166.98], ["Metal5", 448.91, 166.98], ["Metal5", 497.73, 166.98], ["Metal5", 546.55, 166.98],
+    ["Metal5", 595.37, 166.98], ["Metal5", 644.19, 166.98], ["Metal5", 693.01, 166.98], ["Metal5", 741.83, 166.98],
+    ["Metal5", 790.65, 166.98], ["Metal5", 839.47, 166.98], ["Metal5", 888.29, 166.98], ["Metal5", 937.11, 166.98],
+    ["Metal5", 985.93, 166.98], ["Metal5", 1034.75, 166.98], ["Metal5", 1083.57, 166.98], ["Metal5", 1132.39, 166.98],
+    ["Metal5", 9.53, 217.38], ["Metal5", 58.35, 217.38], ["Metal5", 107.17, 217.38], ["Metal5", 155.99, 217.38],
+    ["Metal5", 204.81, 217.38], ["Metal5", 253.63, 217.38], ["Metal5", 302.45, 217.38], ["Metal5", 351.27, 217.38],
+    ["Metal5", 400.09, 217.38], ["Metal5", 448.91, 217.38], ["Metal5", 497.73, 217.38], ["Metal5", 546.55, 217.38],
+    ["Metal5", 595.37, 217.38], ["Metal5", 644.19, 217.38], ["Metal5", 693.01, 217.38], ["Metal5", 741.83, 217.38],
+    ["Metal5", 790.65, 217.38], ["Metal5", 839.47, 217.38], ["Metal5", 888.29, 217.38], ["Metal5", 937.11, 217.38],
+    ["Metal5", 985.93, 217.38], ["Metal5", 1034.75, 217.38], ["Metal5", 1083.57, 217.38], ["Metal5", 1132.39, 217.38],
+    ["Metal5", 9.53, 267.78], ["Metal5", 58.35, 267.78], ["Metal5", 107.17, 267.78], ["Metal5", 155.99, 267.78],
+    ["Metal5", 204.81, 267.78], ["Metal5", 253.63, 267.78], ["Metal5", 302.45, 267.78], ["Metal5", 351.27, 267.78],
+    ["Metal5", 400.09, 267.78], ["Metal5", 448.91, 267.78], ["Metal5", 497.73, 267.78], ["Metal5", 546.55, 267.78],
+    ["Metal5", 595.37, 267.78], ["Metal5", 644.19, 267.78], ["Metal5", 693.01, 267.78], ["Metal5", 741.83, 267.78],
+    ["Metal5", 790.65, 267.78], ["Metal5", 839.47, 267.78], ["Metal5", 888.29, 267.78], ["Metal5", 937.11, 267.78],
+    ["Metal5", 985.93, 267.78], ["Metal5", 1034.75, 267.78], ["Metal5", 1083.57, 267.78], ["Metal5", 1132.39, 267.78],
+    ["Metal5", 9.53, 318.18], ["Metal5", 58.35, 318.18], ["Metal5", 107.17, 318.18], ["Metal5", 155.99, 318.18],
+    ["Metal5", 204.81, 318.18], ["Metal5", 253.63, 318.18], ["Metal5", 302.45, 318.18], ["Metal5", 351.27, 318.18],
+    ["Metal5", 400.09, 318.18], ["Metal5", 448.91, 318.18], ["Metal5", 497.73, 318.18], ["Metal5", 546.55, 318.18],
+    ["Metal5", 595.37, 318.18], ["Metal5", 644.19, 318.18], ["Metal5", 693.01, 318.18], ["Metal5", 741.83, 318.18],
+    ["Metal5", 790.65, 318.18], ["Metal5", 839.47, 318.18], ["Metal5", 888.29, 318.18], ["Metal5", 937.11, 318.18],
+    ["Metal5", 985.93, 318.18], ["Metal5", 1034.75, 318.18], ["Metal5", 1083.57, 318.18], ["Metal5", 1132.39, 318.18],
+    ["Metal5", 9.53, 368.58], ["Metal5", 58.35, 368.58], ["Metal5", 107.17, 368.58], ["Metal5", 155.99, 368.58],
+    ["Metal5", 204.81, 368.58], ["Metal5", 253.63, 368.58], ["Metal5", 302.45, 368.58], ["Metal5", 351.27, 368.58],
+    ["Metal5", 400.09, 368.58], ["Metal5", 448.91, 368.58], ["Metal5", 497.73, 368.58], ["Metal5", 546.55, 368.58],
+    ["Metal5", 595.37, 368.58], ["Metal5", 644.19, 368.58], ["Metal5", 693.01, 368.58], ["Metal5", 741.83, 368.58],
+    ["Metal5", 790.65, 368.58], ["Metal5", 839.47, 368.58], ["Metal5", 888.29, 368.58], ["Metal5", 937.11, 368.58],
+    ["Metal5", 985.93, 368.58], ["Metal5", 1034.75, 368.58], ["Metal5", 1083.57, 368.58], ["Metal5", 1132.39, 368.58],
+    ["Metal5", 9.53, 418.98], ["Metal5", 58.35, 418.98], ["Metal5", 107.17, 418.98], ["Metal5", 155.99, 418.98],
+    ["Metal5", 204.81, 418.98], ["Metal5", 253.63, 418.98], ["Metal5", 302.45, 418.98], ["Metal5", 351.27, 418.98],
+    ["Metal5", 400.09, 418.98], ["Metal5", 448.91, 418.98], ["Metal5", 497.73, 418.98], ["Metal5", 546.55, 418.98],
+    ["Metal5", 595.37, 418.98], ["Metal5", 644.19, 418.98], ["Metal5", 693.01, 418.98], ["Metal5", 741.83, 418.98],
+    ["Metal5", 790.65, 418.98], ["Metal5", 839.47, 418.98], ["Metal5", 888.29, 418.98], ["Metal5", 937.11, 418.98],
+    ["Metal5", 985.93, 418.98], ["Metal5", 1034.75, 418.98], ["Metal5", 1083.57, 418.98], ["Metal5", 1132.39, 418.98],
+    ["Metal5", 9.53, 469.38], ["Metal5", 58.35, 469.38], ["Metal5", 107.17, 469.38], ["Metal5", 155.99, 469.38],
+    ["Metal5", 204.81, 469.38], ["Metal5", 253.63, 469.38], ["Metal5", 302.45, 469.38], ["Metal5", 351.27, 469.38],
+    ["Metal5", 400.09, 469.38], ["Metal5", 448.91, 469.38], ["Metal5", 497.73, 469.38], ["Metal5", 546.55, 469.38],
+    ["Metal5", 595.37, 469.38], ["Metal5", 644.19, 469.38], ["Metal5", 693.01, 469.38], ["Metal5", 741.83, 469.38],
+    ["Metal5", 790.65, 469.38], ["Metal5", 839.47, 469.38], ["Metal5", 888.29, 469.38], ["Metal5", 937.11, 469.38],
+    ["Metal5", 985.93, 469.38], ["Metal5", 1034.75, 469.38], ["Metal5", 1083.57, 469.38], ["Metal5", 1132.39, 469.38],
+    ["Metal5", 9.53, 519.78], ["Metal5", 58.35, 519.78], ["Metal5", 107.17, 519.78], ["Metal5", 155.99, 519.78],
+    ["Metal5", 204.81, 519.78], ["Metal5", 253.63, 519.78], ["Metal5", 302.45, 519.78], ["Metal5", 351.27, 519.78],
+    ["Metal5", 400.09, 519.78], ["Metal5", 448.91, 519.78], ["Metal5", 497.73, 519.78], ["Metal5", 546.55, 519.78],
+    ["Metal5", 595.37, 519.78], ["Metal5", 644.19, 519.78], ["Metal5", 693.01, 519.78], ["Metal5", 741.83, 519.78],
+    ["Metal5", 790.65, 519.78], ["Metal5", 839.47, 519.78], ["Metal5", 888.29, 519.78], ["Metal5", 937.11, 519.78],
+    ["Metal5", 985.93, 519.78], ["Metal5", 1034.75, 519.78], ["Metal5", 1083.57, 519.78], ["Metal5", 1132.39, 519.78],
 ]
 
 # The bench runs the tile where it stands in the top, among the top's SRAMs
