@@ -133,6 +133,7 @@ plain channel between the rows. Mirroring keeps every west pin on the west
 and every east pin on the east, at the same offset in all three tiles of the
 row.
 
-At one datapath a tile is 1,314 by 473 um and the block 4,232 by 2,116 um.
-The band then sets the block's width, and about 400 um above the upper row
-stay unused.
+At one datapath a tile is 1,141.92 by 540.54 um and the block 3,716.16 by
+1,858.08 um (run R22). The band of four SRAM columns (3,257.92 um) fits
+within the tile rows' span, so the rows set the block's width, and the 2:1
+outline leaves 7.2 um of spare height.

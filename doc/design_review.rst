@@ -190,3 +190,51 @@ Second review
        after an epoch, every record bit-exact with a model in which the
        first dump comes after the start. The run fails on a copy of the RTL
        whose start and stop keep the dumped flag.
+
+Review of the release 1.2 floorplan
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 7 30 36
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R14
+     - The east column's logic strip, between the south measurement SRAM
+       and the loop SRAM, is about 197 um high (187.01 um between the
+       keep-outs as built), near the 156 um strip that overflowed in R06,
+       and would carry the pins of two SRAM edges, the north measurement
+       SRAM's nets coming round the loop SRAM and the loop engine's logic.
+     - medium
+     - The engine's logic is placed west of the strip, in the code columns'
+       strips and the free band width; the channel between the loop SRAM
+       and the north measurement SRAM is blocked for placement; the SRAMs'
+       pin edges are kept off the global router's gcell edges; the outline
+       was fixed only after trial placements and global routes of the top,
+       with both of the plan's fallbacks tried. The strip was not made the
+       preserve of its SRAM-side cells: holding it to them overflowed the
+       route widely (R21, trial E).
+     - R21: every layout tried left 1 to 8 gcell edges over the router's
+       adjusted capacity at the strip's west mouth, each with free tracks,
+       so the rule of no overflow at the trial is not met; the plan as
+       written had 3 edges (5 tracks) with track use under 70% in the
+       strip, the word select and the west margin, and was kept. R22: the
+       routed top has no detailed-route violation and passes sign-off's
+       LVS; its DRC verdict is the release run's (R23).
+   * - R15
+     - The plan gave the east column and the band the width of the
+       measurement SRAMs (702.83 um) where the loop SRAM in that column is
+       784.48 um wide.
+     - low
+     - The floorplan script sizes each column from its widest SRAM, found
+       by query, and stops if the band width that the plan derives from the
+       columns differs from the one the SRAMs' views give. The north
+       measurement SRAM's nets leave the channel past the loop SRAM's ends.
+     - The top's floorplan stage of every run since R21 (``macros: band
+       from 115.28 to 3600.88 um, 266.72 um free between the code columns
+       and the east column``); R22: no overflow at the channel's ends, and
+       no detailed-route violation.

@@ -61,13 +61,35 @@ and smaller logic cells than the synthesis gives.
 Outline
 -------
 
-The block keeps its 2:1 outline and the plan's band of two SRAM rows facing
-a logic strip. Nine SRAMs in two rows need five columns (four 784.48 um wide
-and one 702.83 um wide) with 40 um between them, so the band is about
-4,000 um wide and the block 4,052 by 2,026 um, as in the plan. With one
-datapath a tile is about half the plan's area at 58% utilization (1,254 by
-495 um), so the two rows of tiles take less of the height than planned. We
-leave the spare 466 um above the upper row, rather than between the rows
-and the band, so that the chains from the band to the tiles stay as short as
-planned. The outline is computed by the floorplan scripts from the tile's
-synthesized area (runs R01 and R04).
+The block keeps its 2:1 outline, with two rows of three tiles above a band
+of SRAMs facing logic strips. Up to release 1.1 the band held the nine
+SRAMs in two rows, which needed five columns (four 784.48 um wide and one
+702.83 um wide, 40 um apart): the band was about 4,000 um wide, it set the
+block's width, and the 2:1 outline then gave a height that the tiles and the
+band did not use (4,231.68 by 2,115.96 um, 8.95 mm2, runs R19 and R20).
+
+From release 1.2 the band has four columns: the code feeder's six SRAMs in
+the three west columns, south and north of their strips, and an east column
+of 784.48 um that stacks the south measurement SRAM, its strip, the loop
+SRAM, a 40 um channel and the north measurement SRAM. The SRAMs then span
+3,257.92 um, and the tile rows set the width. The floorplan scripts derive
+the outline from the tile's synthesized area at 58% utilization, the
+margins (110 um west and east, 30 um channels and band gap, 40 um north,
+10 um south) and the 649.74 um band, which give tiles of 1,141.92 by
+540.54 um (617,253 um2) and a block of
+3,716.16 by 1,858.08 um (6,904,859 um2, 2:1), with 7.2 um of spare
+height. The
+same scripts recompute the pins, the chain lengths, the mirrored upper row,
+the TopMetal strap plan (TopMetal1 every 24.41 um, 48 to the column pitch of
+1,171.68 um), the IR sources, the tile clock branches, the reset tree and the
+SRAM clock offsets.
+
+The outline was fixed after trial placements and global routes of the top
+(run R21). Every layout tried, the plan's two fallbacks included, left a
+few gcell edges over the global router's adjusted capacity at the east
+strip's west mouth, each with free tracks; the plan as written had 3 edges
+(5 tracks over), with the track use of the east strip, the word select and
+the west margin under 70%, at the smallest area, and was kept. Its routed
+layout (run R22) has no violation in detailed routing and passes sign-off's
+LVS; its DRC verdict is that of the release run. The block's area goal of 7,000,000 um2 for this release is met
+with 95,141 um2 to spare.

@@ -55,12 +55,12 @@ The state of each view (built, signed off or not) is given in the README.
 Placement in the chip
 ---------------------
 
-The block is a rectangle of 4,231.68 by 2,115.96 um (2:1). Samples enter on
+The block is a rectangle of 3,716.16 by 1,858.08 um (2:1, 6,904,859 um2). Samples enter on
 the west edge, the measurement port is on the east edge, and the ring,
 clocks, resets and scan ports are on the south edge. The block routes
 signals on Metal1 to Metal5. Every pin is a Metal2 or Metal3 rectangle on
 the die's edge, as the LEF gives it (figures from ``make handoff`` on the
-build of run R19, in um from the lower left corner):
+build of run R22, in um from the lower left corner):
 
 .. list-table::
    :header-rows: 1
@@ -79,44 +79,45 @@ build of run R19, in um from the lower left corner):
      - east
      - Metal3
      - 67
-     - y 173.73 to 506.67
+     - y 179.19 to 345.81
    * - ``ring_*``
      - south
      - Metal2
      - 34
-     - x 2,929.29 to 3,246.39
+     - x 2,630.25 to 2,947.35
    * - ``clk``, ``ring_clk``
      - south
      - Metal2
      - 2
-     - x 2,900.49 to 2,910.39
+     - x 2,601.45 to 2,611.35
    * - ``rst_n``, ``ring_rst_n``
      - south
      - Metal2
      - 2
-     - x 2,890.89 to 2,919.99
+     - x 2,591.85 to 2,620.95
    * - ``test_mode``
      - south
      - Metal2
      - 1
-     - x 2,881.29 to 2,881.59
+     - x 2,582.25 to 2,582.55
    * - ``scan_*``
      - south
      - Metal2
      - 33
-     - x 21.93 to 4,210.71
+     - x 21.93 to 3,695.19
 
 Power
 -----
 
-The block brings its supplies in on TopMetal1 straps (4 um wide, 24.88 um
+The block brings its supplies in on TopMetal1 straps (4 um wide, 24.41 um
 apart) and TopMetal2 straps (5 um wide, 25 um apart), VDD and VSS
 alternating, over the whole area. The TopMetal1 straps are upright, VSS at
-x = 25.68 + 49.76k um and VDD at x = 50.56 + 49.76k um. The TopMetal2 straps
-run east to west and end on the west and east edges, VSS at
-y = 10.03 + 50k um and VDD at y = 35.03 + 50k um. The chip's grid must join
+x = 27.09 + 48.82k um and VDD at x = 51.50 + 48.82k um. The TopMetal2 straps
+run east to west and end on the west and east edges, 36 of each supply, VSS
+at y = 53.07 + 50k um and VDD at y = 78.07 + 50k um (from the top's
+floorplan of run R22). The chip's grid must join
 every TopMetal2 strap at both ends, which is how sign-off feeds the block.
-The block's own static IR drop is 0.63% (VDD) and 0.49% (VSS) in run R19, the six tiles'
+The block's own static IR drop is 0.67% (VDD) and 0.53% (VSS) in run R22, the six tiles'
 current included, against the 1.5% a rail that the block is allowed, and the
 chip's grid must keep its own share to 1.5%.
 
@@ -124,7 +125,7 @@ Antennas
 --------
 
 The LEF gives antenna figures for every signal pin: gate area on each of the
-53 inputs (11 of them with a diffusion area too) and diffusion area on each
+53 inputs (16 of them with a diffusion area too) and diffusion area on each
 of the 99 outputs, with the partial metal and cut areas of the block's own
 wires. The chip's router can therefore check the nets that it brings to the
 block. The abstract does not carry the block's own wires: its obstructions
@@ -132,10 +133,17 @@ cover Metal1 to TopMetal2 over the whole outline, so the chip routes nothing
 over the block.
 
 Inside the block, sign-off's antenna check passed at both levels. We also ran
-the kit's antenna deck once on the block's GDS of run R19 in a stricter copy,
-in which a diode that only a higher metal joins earns no credit, because the
-tiles' abstract carries no antenna figures for the top's router. It reported
-no marker.
+the kit's antenna deck on the block's GDS in a stricter copy, in which a
+diode that only a higher metal joins earns no credit, because the tiles'
+abstract carries no antenna figures for the top's router. On the block of
+run R22 it reports 16 gates over the limit: the hold-delay cells of four
+west inputs in each of the four tiles that have a west neighbour (for
+example ``dump_in[28]``), 90 to 105 um from their pins, at Metal3 ratios of
+389 and 511 against 200, where the kit's own deck and sign-off pass. A trial
+build with an antenna diode beside each tile input pin showed no marker, but
+its top then failed sign-off's slew limits at the north measurement SRAM,
+so the released block does not have the diodes. The chip's integrator
+should know of these 16 gates; they are an open item of the release.
 
 Fill and density
 ----------------
@@ -147,7 +155,7 @@ Activ to TopMetal2. Its TopMetal1 and TopMetal2 fill keeps 3 um clear of the
 places where the top's straps cross it (see Power above), in two lines of
 squares between each pair of straps. The block's own fill stays outside the
 tiles and the SRAMs. Densities after fill, from sign-off's density deck
-(run R19):
+(run R22):
 
 .. list-table::
    :header-rows: 1
@@ -157,28 +165,33 @@ tiles and the SRAMs. Densities after fill, from sign-off's density deck
      - ``sunfish_trk``
      - Kit's range
    * - Activ
-     - 36.4%
-     - 36.4%
+     - 37.1%
+     - 38.7%
      - 35 to 55%
    * - GatPoly (not filled)
-     - 22.2%
-     - 25.1%
+     - 22.0%
+     - 22.0%
      - at least 15%
    * - Metal1 to Metal5
-     - 36.7 to 51.5%
-     - 47.1 to 49.6%
+     - 37.1 to 50.0%
+     - 41.8 to 48.2%
      - 35 to 60%
    * - TopMetal1
-     - 35.5% (fill only)
-     - 47.6%
+     - 34.6% (fill only)
+     - 48.1%
      - 25 to 70%
    * - TopMetal2
-     - 32.1% (fill only)
-     - 48.7%
+     - 32.7% (fill only)
+     - 48.0%
      - 25 to 70%
 
-Both levels passed their DRC with the density rules, local windows
-included, in run R19. The chip's fill must keep out of the block's outline,
+In run R22 the tile passed its DRC with the density rules, local windows
+included, and the kit's extra rules, and the block's density deck found
+nothing. The block's whole DRC was stopped there during the kit's extra
+rules, after one of them (``M3.d``, Metal3 area at least 0.144 um2) had
+marked 36 small Metal3 shapes 3.8 um inside the tiles' east edges; the
+block's DRC verdict is that of the release run (R23), which leaves the extra
+rules out for a design of this size. The chip's fill must keep out of the block's outline,
 which the abstract's obstructions already cover.
 
 Timing budgets
@@ -190,7 +203,7 @@ as this block. The table gives it from each clock port, as the mean arrival
 at the registers that launch or capture that clock's ports, and as the
 arrival at the register near the mean of all the top's registers from which
 the SDC files count their port delays (``make handoff`` on the build of run
-R19, with each corner's SPEF and the tile's view at that corner):
+R22, with each corner's SPEF and the tile's view at that corner):
 
 .. list-table::
    :header-rows: 1
@@ -202,34 +215,34 @@ R19, with each corner's SPEF and the tile's view at that corner):
      - SDC reference register (ns)
    * - ``clk``
      - slow
-     - 2.493
-     - 2.441 to 2.533
-     - 2.490
+     - 2.621
+     - 2.566 to 2.645
+     - 2.647
    * - ``clk``
      - typical
-     - 1.575
-     - 1.546 to 1.605
-     - 1.570
+     - 1.652
+     - 1.609 to 1.671
+     - 1.668
    * - ``clk``
      - fast
-     - 1.069
-     - 1.054 to 1.096
-     - 1.063
+     - 1.119
+     - 1.084 to 1.130
+     - 1.127
    * - ``ring_clk``
      - slow
-     - 0.588
-     - 0.584 to 0.594
-     - 0.588
+     - 0.555
+     - 0.550 to 0.562
+     - 0.552
    * - ``ring_clk``
      - typical
-     - 0.372
-     - 0.371 to 0.374
-     - 0.373
+     - 0.351
+     - 0.349 to 0.353
+     - 0.350
    * - ``ring_clk``
      - fast
-     - 0.253
-     - 0.252 to 0.254
-     - 0.254
+     - 0.239
+     - 0.237 to 0.240
+     - 0.238
 
 The port budgets outside the block are:
 
@@ -306,7 +319,7 @@ The block has 16 scan chains, selected by ``scan_en`` with ``test_mode`` at
 the top's ``clk`` registers and chain 15 through its ``ring_clk`` registers.
 In test mode the resets bypass their synchronizers, so shifting never resets
 a register, and every clock gate is open while ``scan_en`` is high. The
-chains of the routed block (run R19) are:
+chains of the routed block (run R22) are:
 
 .. list-table::
    :header-rows: 1

@@ -185,8 +185,9 @@ and each arm a leaf buffer beside its tile's pin (the middle tile's arm stands
 beside the west arm and its wire runs back the same distance). The lower row's
 pins face the SRAM band, where only the mouths of the two channels hold
 rows. The mouths stand halfway between neighbouring pins, so each tile is
-driven from the mouth nearest its pin over half a tile pitch of wire, and each
-mouth is fed down its channel from the north strip. Each branch is fed by a
+driven from the mouth nearest its pin over about half a tile pitch of wire,
+by a leaf of its own that stands beside the other leaves of that mouth in the
+row under it, and each mouth is fed down its channel from the north strip. Each branch is fed by a
 tap on the chain or the tree, chosen on a global route so that the tiles'
 pins arrive at the registers' mean arrival less the tile's own insertion
 delay, and the tiles' registers are clocked with the top's. Neighbouring tiles
@@ -206,9 +207,12 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. The top releases its own units from the same
 register that drives the tiles' reset pins, so the whole ``clk`` domain leaves
 reset in one cycle. That register reaches over 3,000 loads across the die, so
-its net is built as a tree at placement: the loads are split at the median of
-the longer side into groups of eight, level by level, with a buffer at the
-middle of each group, and the tiles' reset pins have a net of their own. A reset must last three ``ring_clk`` periods plus three
+its net is built as a tree at placement, on the registers' final places: the
+loads are split at the median of the longer side into two or four groups,
+level by level, until a group holds at most six loads within 200 um, with a
+buffer at the middle of each group and a repeater every 400 um of branch,
+and the tiles' reset pins have a net of their own. A reset must last three
+``ring_clk`` periods plus three
 ``clk`` periods (82.06 ns), so that each side's synchronizers and the other
 side's view of its ready level have changed before it ends.
 
@@ -225,11 +229,19 @@ Floorplan
 
 The block is a rectangle of 2:1 aspect ratio. The six tiles sit in two rows
 of three above a south band, with plain routing channels of at most 30 um
-between tiles and between the rows. The band holds the nine SRAMs in two rows
-facing a logic strip between them, because every SRAM pin is on one long
-edge. The code feeder's six SRAMs fill the west part of the band, next to the
-rows' west inputs, the loop SRAM and the engine are east of them, and the two
-measurement SRAMs sit at the east end beside the port. Margins of about
+between tiles and between the rows. The band holds the nine SRAMs in four
+columns, each SRAM facing a logic strip, because every SRAM pin is
+on one long edge. The code feeder's six SRAMs fill the three west columns,
+south and north of their strip, next to the rows' west inputs. The east
+column, beside the port, stacks the south measurement SRAM, its strip, the
+loop SRAM, a 40 um channel and the north measurement SRAM, whose pins face
+the loop SRAM's back across the channel and whose nets leave it past the
+loop SRAM's ends. Each column is as wide as its widest SRAM (784.48 um).
+The band width that the tile rows leave between the code columns and the
+east column (about 267 um) takes the loop engine's logic, with the code
+strips, and the east strip the SRAMs' own registers, the FIFO control and
+the skid buffer. The strip is not fenced: the placer may put other logic
+there, and a fence overflowed the route (run R21). Margins of about
 110 um west and east of the tiles carry the chains between the band and the
 upper row (about 190 wires on the west side) with room for repeaters.
 
@@ -244,15 +256,17 @@ TopMetal2 straps over the whole block.
 Every tile must see the top's straps at the same places in its own
 coordinates, because the tile is filled on TopMetal1 and TopMetal2 at its own
 level and its fill must keep clear of them. The TopMetal1 straps therefore
-stand 24.88 um apart, 54 to the column pitch of 1,343.52 um, and the
+stand 24.41 um apart, 48 to the column pitch of 1,171.68 um, and the
 TopMetal2 straps 25 um apart and symmetric about the middle of the channel
 between the rows, which maps the lower row onto the mirrored upper one. In a
-tile's own coordinates the straps' middles are at x = 10.00 + 24.88k um and
-y = 12.41 + 25k um. The top's grid stops with an error if a strap over any
+tile's own coordinates the straps' middles are at x = 9.53 + 24.41k um and
+y = 5.45 + 25k um. The top's grid stops with an error if a strap over any
 tile is off these places.
 
-The tile's outline comes from its cell area at 58% utilization, and the
-block's from the tiles, the channels, the margins and the band. The figures
+The tile's outline comes from its cell area at 58% utilization and the
+width that the band leaves it, and the block's from the tiles, the channels,
+the margins and the band: tiles of 1,141.92 by 540.54 um and a block of
+3,716.16 by 1,858.08 um (6.90 mm2) in run R22. The figures
 of the trial synthesis and the chosen outline are in the Sunfish-TRK
 implementation record.
 

@@ -50,7 +50,7 @@ R17,sunfish_trk,1,bd4a659,route_eco,0.163,0.000,0.075,0,0,5084322,30295,repaired
 R17,sunfish_trk,1,bd4a659,signoff,0.113,0.000,0.072,0,,5084322,30295,every check but drc: lvs inside/trk_tile and levels open behind the tile's TopMetal density; IR 0.60%; 252.7 mW
 R18,trk_tile,1,bd4a659,signoff,0.353,0.000,0.045,,2,383983,14422,release 1.0: clean make signoff with the release bars; fails only the pending TopMetal1/TopMetal2 density
 R18,sunfish_trk,1,bd4a659,signoff,0.113,0.000,0.072,,0,5084322,30295,release 1.0: filled top DRC with density passes; fails only the pending lvs inside/trk_tile and levels; every figure equal to R17
-R18x,trk_tile,1,bd4a659,signoff,,,,,,,,release and record in one run refused by sign-off (SIGNOFF ERROR); stopped, record written in R17 instead
+R18x,trk_tile,1,bd4a659,signoff,,,,,,,,"release and record in one run refused by sign-off (SIGNOFF ERROR); stopped, record written in R17 instead"
 R19x,trk_tile,1,bd4a659,signoff,0.353,0.000,0.045,,0,383983,14422,"first whole run on the filled tile, pending rows still in: FAIL only because TM1.c and TM2.c no longer failed under their rows; rows removed"
 R19,trk_tile,1,bd4a659,signoff,0.353,0.000,0.045,,0,383983,14422,TopMetal1 and TopMetal2 fill around the top's planned straps (35.5% and 32.1%); SIGNOFF PASS
 R19,sunfish_trk,1,bd4a659,cts,0.277,0.000,0.031,,,5079193,29369,TopMetal1 straps 24.88 um apart and TopMetal2 straps symmetric about the row channel; rebuilt from the floorplan
@@ -61,3 +61,16 @@ R19,sunfish_trk,1,bd4a659,signoff,0.125,0.000,0.107,0,0,5084669,30217,whole run:
 R19r,sunfish_trk,1,bd4a659,signoff,0.125,0.000,0.107,0,,5084669,30217,"run of record on the R19 build: every check but drc with --record; SIGNOFF PARTIAL, 29 passed"
 R20,trk_tile,1,bd4a659,signoff,0.353,0.000,0.045,,0,383983,14422,release 1.1: clean make signoff with the release bars; SIGNOFF PASS; files equal to R19's
 R20,sunfish_trk,1,bd4a659,signoff,0.125,0.000,0.107,0,0,5084669,30217,release 1.1: clean make signoff with the release bars; SIGNOFF PASS; files equal to R19's
+R21,sunfish_trk,1,bd4a659,grt,0.590,0.000,0.078,11,,5072144,30395,"trial A4: four-column band as planned, 3716 x 1858 um; 8 gcell edges over at the east strip's west mouth; track use under 70%"
+R21,sunfish_trk,1,bd4a659,grt,0.598,0.000,0.081,5,,5075149,30749,"trial A7: A4 with a 50% density cap on the east strip's west 60 um; 4 edges over"
+R21,sunfish_trk,1,bd4a659,grt,0.552,0.000,0.062,39,,5067760,30302,"trial B, the plan's first fallback: loop SRAM in the east-most code column; 30 edges over"
+R21,sunfish_trk,1,bd4a659,grt,0.610,0.000,0.051,4,,5082256,30256,"trial C1, the plan's second fallback: band 659.82 um, die 3729 x 1865 um; 4 edges over"
+R21,sunfish_trk,1,bd4a659,grt,0.505,0.000,0.066,1,,5084587,30285,"trial C2: C1 with the mouth cap of A7; 1 edge over"
+R21,sunfish_trk,1,bd4a659,grt,-0.162,-0.304,0.057,3382,,5089573,31046,"trial E: east strip fenced to its own cells; 1487 edges over, track use missed"
+R21,sunfish_trk,1,bd4a659,grt,0.551,0.000,0.074,5,,5083947,30430,"trial A4r: A4 on the final reset tree; 3 edges over, track use under 70%; outline fixed here"
+R22,trk_tile,1,bd4a659,route,0.755,0.000,0.059,0,0,393282,14668,"tile 1141.92 x 540.54 um routed on the four-column plan; no router violation"
+R22,sunfish_trk,1,bd4a659,route_eco,0.256,0.000,0.086,5,0,5084560,30499,"top 3716.16 x 1858.08 um routed; 0 router violations; 66 repair buffers on reset nets (161 in release 1.1)"
+R22,trk_tile,1,bd4a659,signoff,0.743,0.000,0.044,,0,393282,14668,"whole sign-off: SIGNOFF FAIL on record alone (figures moved), 28 passed; then with --record: SIGNOFF PASS"
+R22,sunfish_trk,1,bd4a659,signoff,,,,,,,,"whole run: electrical failed (105 north measurement SRAM input slews over 0.595 ns); every other check up to lvs passed; stopped in the kit's extra DRC rules (M3.d had marked 36 shapes)"
+R22x,sunfish_trk,1,bd4a659,signoff,0.162,0.000,0.082,,,539320,,"trial with a diode beside each tile input: stricter antenna deck clean; electrical failed at the same SRAM pins; reverted"
+R22,sunfish_trk,1,bd4a659,signoff,0.255,0.000,0.070,,,536242,30484,"run of record, all but drc, --record: SIGNOFF FAIL on electrical alone, 28 passed; goals pass at 6904859 um2"
