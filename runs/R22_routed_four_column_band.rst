@@ -210,6 +210,22 @@ which is blocked for placement, so repair can put no buffer near the pins,
 and the tied inputs hang on tie cells outside the channel. The block is not
 signed off on this layout; release 1.2 is not cut.
 
+One repair was tried on a copy of the flow: the tile's input diodes back in,
+and, in the routed ECO at sign-off's RC, a slew limit of 0.59 ns on the
+whole block before ``repair_design``. The ECO repaired 1,209 slews (938
+cells resized, 331 buffers), routed with no violation, and ended with setup
++0.199 ns and hold +0.078 ns; sign-off's ``slack`` passed on it (+0.216 ns,
++0.071 ns), but ``electrical`` failed at the same 105 pins with the same
+slews (``B_DIN[19]`` 1.19 ns at slow). On that routed database the flow's
+timer, with the flow's own extracted parasitics of the slow corner, reads
+0.050 ns at ``B_DIN[19]`` (net ``net321``, driven by a buffer_1 with ten
+SRAM loads over 220 um of pin box) and 0.251 ns at ``A_BIST_BM[22]`` (a
+net of 99 tied SRAM inputs on one buffer_8), where sign-off reads 1.19 ns
+and, at the fast corner, 0.489 ns. The flow therefore sees nothing to
+repair on these nets; why its parasitics and sign-off's differ on them is
+the question that the next layout must answer first. The copy's changes
+were not taken into the flow.
+
 Before and after
 ----------------
 

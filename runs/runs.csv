@@ -74,3 +74,4 @@ R22,trk_tile,1,bd4a659,signoff,0.743,0.000,0.044,,0,393282,14668,"whole sign-off
 R22,sunfish_trk,1,bd4a659,signoff,,,,,,,,"whole run: electrical failed (105 north measurement SRAM input slews over 0.595 ns); every other check up to lvs passed; stopped in the kit's extra DRC rules (M3.d had marked 36 shapes)"
 R22x,sunfish_trk,1,bd4a659,signoff,0.162,0.000,0.082,,,539320,,"trial with a diode beside each tile input: stricter antenna deck clean; electrical failed at the same SRAM pins; reverted"
 R22,sunfish_trk,1,bd4a659,signoff,0.255,0.000,0.070,,,536242,30484,"run of record, all but drc, --record: SIGNOFF FAIL on electrical alone, 28 passed; goals pass at 6904859 um2"
+R22y,sunfish_trk,1,bd4a659,route_eco,0.199,0.000,0.078,,0,5092006,30865,"trial: tile input diodes and a 0.59 ns slew limit in the routed ECO (1209 slews repaired); sign-off slack passed, electrical failed at the same 105 SRAM pins; not taken"
