@@ -18,9 +18,11 @@ import sys
 import zlib
 from collections import defaultdict
 
+from route_guides import LAYERS, edge_crossings, read_guides
+
 guides_path, def_path, lef_path, report_path, png_path = sys.argv[1:6]
 
-layers = {"Metal2": (0.48, "V"), "Metal3": (0.42, "H"), "Metal4": (0.48, "V"), "Metal5": (0.42, "H")}
+layers = LAYERS
 
 text = open(def_path).read()
 dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -34,27 +36,14 @@ blockages = [[float(v) / dbu for v in box] for box in
 if not blockages:
     sys.exit("congestion_map: no placement blockages in %s" % def_path)
 
-boxes = []
-net = None
-for line in open(guides_path):
-    fields = line.split()
-    if len(fields) == 1 and fields[0] not in "()":
-        net = fields[0]
-    elif len(fields) == 5 and fields[4] in layers:
-        boxes.append((net, fields[4], [float(v) / dbu for v in fields[:4]]))
-if not boxes:
-    sys.exit("congestion_map: no guides in %s" % guides_path)
-gcell = min(min(x2 - x1, y2 - y1) for _, _, (x1, y1, x2, y2) in boxes)
+boxes, gcell = read_guides(guides_path, dbu, "congestion_map")
 
 # Nets across each edge, per layer; an edge belongs to the gcell below or west of it
 crossings = {layer: defaultdict(set) for layer in layers}
-for net, layer, (x1, y1, x2, y2) in boxes:
-    if layers[layer][1] == "V":
-        for step in range(1, round((y2 - y1) / gcell)):
-            crossings[layer][(round(x1 / gcell), round((y1 + step * gcell) / gcell) - 1)].add(net)
-    else:
-        for step in range(1, round((x2 - x1) / gcell)):
-            crossings[layer][(round((x1 + step * gcell) / gcell) - 1, round(y1 / gcell))].add(net)
+for layer, edges in edge_crossings(boxes, gcell).items():
+    for (x, y), nets in edges.items():
+        cell = (round(x / gcell), round(y / gcell) - 1) if layers[layer][1] == "V" else (round(x / gcell) - 1, round(y / gcell))
+        crossings[layer][cell] |= nets
 use = defaultdict(float)
 for layer, (pitch, _) in layers.items():
     tracks = gcell / pitch

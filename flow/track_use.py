@@ -25,7 +25,8 @@ the rule or can't be found.
 
 import re
 import sys
-from collections import defaultdict
+
+from route_guides import LAYERS, edge_crossings, read_guides
 
 guides_path, def_path, lef_path, core_margin, halo, sram_halo, limit = sys.argv[1:8]
 core_margin = float(core_margin)
@@ -33,8 +34,7 @@ halo = float(halo)
 sram_halo = float(sram_halo)
 limit = float(limit)
 
-# Pitch and direction of each signal layer, as the flow's tracks set them
-layers = {"Metal2": (0.48, "V"), "Metal3": (0.42, "H"), "Metal4": (0.48, "V"), "Metal5": (0.42, "H")}
+layers = LAYERS
 
 text = open(def_path).read()
 dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -101,28 +101,9 @@ regions = {
 }
 judged = ["west", "east_strip", "word_select"]
 
-# Guide boxes per net; the smallest box is one gcell
-boxes = []
-net = None
-for line in open(guides_path):
-    fields = line.split()
-    if len(fields) == 1 and fields[0] not in "()":
-        net = fields[0]
-    elif len(fields) == 5 and fields[4] in layers:
-        boxes.append((net, fields[4], [float(v) / dbu for v in fields[:4]]))
-if not boxes:
-    sys.exit("track_use: no guides in %s" % guides_path)
-gcell = min(min(x2 - x1, y2 - y1) for _, _, (x1, y1, x2, y2) in boxes)
-
-# Edges crossed by each net's guides, per layer
-crossings = {layer: defaultdict(set) for layer in layers}
-for net, layer, (x1, y1, x2, y2) in boxes:
-    if layers[layer][1] == "V":
-        for step in range(1, round((y2 - y1) / gcell)):
-            crossings[layer][(round(x1, 3), round(y1 + step * gcell, 3))].add(net)
-    else:
-        for step in range(1, round((x2 - x1) / gcell)):
-            crossings[layer][(round(x1 + step * gcell, 3), round(y1, 3))].add(net)
+# Guide boxes per net, and the nets across each gcell edge per layer
+boxes, gcell = read_guides(guides_path, dbu, "track_use")
+crossings = edge_crossings(boxes, gcell)
 
 print("region x1 y1 x2 y2 layer edges mean_pct p95_pct max_pct")
 misses = []
