@@ -176,7 +176,7 @@ foreach y [lsort -integer [dict keys $rows]] {
             set feed [fixed_buffer $tile_clock_feed_buffer tile_clock_feed_${row_index}_$index $channel_x $feed_y]
             clock_net tile_clock_feed_net_${row_index}_$index $feed [list [$mouth findITerm A]]
             set mouth_loads {}
-            set leaf_y [expr {[lindex [$mouth getLocation] 1] - $row_height}]
+            set mouth_leaf_y [expr {[lindex [$mouth getLocation] 1] - $row_height}]
             set near {}
             foreach entry $pins {
                 lassign $entry pin_x iterm
@@ -190,7 +190,7 @@ foreach y [lsort -integer [dict keys $rows]] {
             foreach iterm $near position [lsearch -all $near *] {
                 set tile [[$iterm getInst] getName]
                 set leaf_x [expr {round($channel_x + ($position - ([llength $near] - 1) / 2.0) * $leaf_step)}]
-                set leaf [fixed_buffer $tile_clock_mouth_buffer tile_clock_leaf_$tile $leaf_x $leaf_y $mouth_top]
+                set leaf [fixed_buffer $tile_clock_mouth_buffer tile_clock_leaf_$tile $leaf_x $mouth_leaf_y $mouth_top]
                 clock_net tile_clock_net_$tile $leaf [list $iterm]
                 lappend mouth_loads [$leaf findITerm A]
             }
