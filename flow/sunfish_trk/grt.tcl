@@ -27,10 +27,14 @@ foreach tile [$block getInsts] {
         if {$net eq "NULL" || [$net isSpecial]} continue
         if {[[$iterm getMTerm] getName] eq "clk"} continue
         set outside 0
+        set tied 0
         foreach other [$net getITerms] {
             if {![[[$other getInst] getMaster] isBlock]} { set outside 1 }
+            if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} { set tied 1 }
         }
         if {!$outside && ![llength [$net getBTerms]]} continue
+        # A tied input's tie cell stands at its pin, and its diffusion serves
+        if {$tied} continue
         set box [$iterm getBBox]
         if {[$iterm isInputSignal]} {
             place_diode $net [$box xCenter] [$box yCenter]
@@ -55,6 +59,31 @@ check_placement -verbose
 # not timed.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+
+# An SRAM whose pin edge faces another SRAM's back across the channel has no
+# cell near its pins, so its read outputs run to the channel's ends, up to
+# about 300 um, and three of them came within 0.01 pF over the SRAM's
+# 0.06 pF load limit. These nets get twice the layers' spacing, which takes
+# most of the coupling off their wires.
+set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] ni $sram_masters} continue; set inst }]
+create_ndr -name sram_channel_output -spacing *2
+set channel_outputs 0
+foreach sram $srams {
+    set box [$sram getBBox]
+    set faces 0
+    foreach other $srams {
+        set other_box [$other getBBox]
+        set gap [expr {([$box yMin] - [$other_box yMax]) / double([$block getDbUnitsPerMicron])}]
+        if {$other ne $sram && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] && $gap > 0 && $gap <= $plan_east_channel + 1} { set faces 1 }
+    }
+    if {!$faces} continue
+    foreach iterm [$sram getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        assign_ndr -ndr sram_channel_output -net [[$iterm getNet] getName]
+        incr channel_outputs
+    }
+}
+puts "grt: $channel_outputs SRAM outputs into a channel with twice the spacing"
 
 global_route -verbose -congestion_iterations $route_congestion_rounds -congestion_report_file $out/grt.congestion.rpt
 estimate_parasitics -global_routing

@@ -16,6 +16,69 @@ foreach net [[ord::get_db_block] getNets] {
 set_dont_touch [get_nets $chain_nets]
 puts "place: [llength $chain_nets] nets between tiles left as plain wires"
 
+# Synthesis leaves two tie cells at this level, which drive some 2,000 tied
+# inputs of the SRAMs and tiles. Repair gives a tie cell of its own to most
+# of them, but left about a hundred of the north measurement SRAM's on the
+# first tie and then buffered that net for its fanout: buffer_1 and buffer_8
+# nets along the SRAM's pin edge, at up to 1.03 ns of slew against the SRAM's
+# 0.595 ns at the slow corner (R22), which this flow's timer does not report
+# on a constant net. Each macro's tied inputs therefore get tie cells of their
+# own before placement: neighbouring pins of one value, taken along the pin
+# edge, share one tie cell, up to the library's fanout limit, and the tie
+# cells and their nets are kept from repair. A tie cell has no timing arc, so
+# its net has no driver slew to pass on. A tie cell for each pin was tried
+# first: the north measurement SRAM's pins face a channel without rows, and
+# its 254 tie nets from the channel's ends pushed three of its read outputs
+# over their 0.06 pF load limit.
+proc macro_ties {} {
+    set block [ord::get_db_block]
+    set made {}
+    set groups [dict create]
+    foreach tie [$block getInsts] {
+        set master [$tie getMaster]
+        if {[$master getName] ni {sg13g2_tielo sg13g2_tiehi}} continue
+        foreach output [$tie getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach iterm [[$output getNet] getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![[$inst getMaster] isBlock]} continue
+                set box [$iterm getBBox]
+                dict lappend groups [list [$inst getName] [$master getName] [[$output getMTerm] getName]] \
+                    [list $iterm [$box xCenter] [$box yCenter]]
+            }
+        }
+    }
+    dict for {key pins} $groups {
+        lassign $key inst_name master_name output_name
+        set master [[ord::get_db] findMaster $master_name]
+        set pins [lsort -integer -index 2 [lsort -integer -index 1 $pins]]
+        for {set first 0} {$first < [llength $pins]} {incr first $::macro_tie_fanout} {
+            set group [lrange $pins $first [expr {$first + $::macro_tie_fanout - 1}]]
+            set name [regsub -all {[^A-Za-z0-9_]} tie_${inst_name}_[string range $master_name end-1 end]_[expr {$first / $::macro_tie_fanout}] _]
+            set new [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block $name]
+            set x [expr {round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 2 }]] / double([llength $group]))}]
+            $new setLocation $x $y
+            $new setPlacementStatus PLACED
+            [$new findITerm $output_name] connect $net
+            foreach pin $group {
+                set iterm [lindex $pin 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lappend made $name
+        }
+    }
+    return $made
+}
+set macro_tie_cells [macro_ties]
+if {[llength $macro_tie_cells]} {
+    set_dont_touch [get_cells $macro_tie_cells]
+    set_dont_touch [get_nets $macro_tie_cells]
+}
+puts "place: the macros' tied inputs on [llength $macro_tie_cells] tie cells of their own"
+
 # Every port gets a buffer at its pin, as sign-off asks of a port that switches
 buffer_ports
 

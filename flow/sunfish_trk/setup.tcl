@@ -28,6 +28,8 @@ set pdn_sram_offset 8.0
 # Placement
 set place_max_slew 0.735
 set place_density 0.60
+# Pins of a macro that share one tie cell: the library's fanout limit
+set macro_tie_fanout 8
 set tile_reset_buffer sg13g2_buf_16
 set reset_tree_buffer sg13g2_buf_8
 set reset_tree_trunk sg13g2_buf_16
