@@ -31,6 +31,10 @@ $delay setLocation [$box xMin] [$box yMin]
 $delay setPlacementStatus PLACED
 
 repair_timing -setup -setup_margin $eco_setup_margin
+# Setup repair can move the first load of a net further away: in one run it
+# put the north measurement SRAM's read outputs on buffers beyond the SRAM,
+# 0.02 pF over its 0.06 pF load limit. Repair of slews and loads follows it.
+repair_design
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_iterations $route_congestion_rounds
