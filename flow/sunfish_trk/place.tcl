@@ -56,7 +56,7 @@ proc macro_ties {} {
             set group [lrange $pins $first [expr {$first + $::macro_tie_fanout - 1}]]
             set name [regsub -all {[^A-Za-z0-9_]} tie_${inst_name}_[string range $master_name end-1 end]_[expr {$first / $::macro_tie_fanout}] _]
             set new [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             set x [expr {round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 2 }]] / double([llength $group]))}]
             $new setLocation $x $y
@@ -75,7 +75,7 @@ proc macro_ties {} {
 set macro_tie_cells [macro_ties]
 if {[llength $macro_tie_cells]} {
     set_dont_touch [get_cells $macro_tie_cells]
-    set_dont_touch [get_nets $macro_tie_cells]
+    set_dont_touch [get_nets [lmap name $macro_tie_cells { string cat $name _net }]]
 }
 puts "place: the macros' tied inputs on [llength $macro_tie_cells] tie cells of their own"
 
