@@ -91,7 +91,10 @@ COMPARE := $(TIMING)/compare
 $(COMPARE)/flat_%.boundary.tsv:
 	$(call block_timing,flat,$*,$(COMPARE),,0)
 
-$(COMPARE)/model_%.boundary.tsv: $(COMPARE)/flat_%.boundary.tsv
+# The comparison is redone when the tile's view at that corner changes: one
+# made against a typical view left from before the tile's last build read
+# 199 ps between model and flat
+$(COMPARE)/model_%.boundary.tsv: $(COMPARE)/flat_%.boundary.tsv $(TILE_VIEWS)/trk_tile_%.lib
 	$(call block_timing,model,$*,$(COMPARE),,0)
 
 # Flat timing across the hierarchy
