@@ -1,28 +1,28 @@
 name,figure,value
 sunfish_trk,bench_loop_close_cycles,34
-sunfish_trk,cell_area_um2,536242
+sunfish_trk,cell_area_um2,519789
 sunfish_trk,core_area_um2,6.8355e+06
 sunfish_trk,die_area_um2,6.90492e+06
 sunfish_trk,excepted_endpoints,232
 sunfish_trk,exceptions,16
-sunfish_trk,hold_slack_ns,0.069786
+sunfish_trk,hold_slack_ns,0.05472
 sunfish_trk,max_delays_ns,67.352
 sunfish_trk,period_ns,7.352
-sunfish_trk,power_mw,267.942
-sunfish_trk,setup_slack_ns,0.254586
+sunfish_trk,power_mw,268.007
+sunfish_trk,setup_slack_ns,0.22306
 sunfish_trk,synth_cells,20553
 sunfish_trk,timed_endpoints,26770
-sunfish_trk,wire_length_um,2.87859e+06
+sunfish_trk,wire_length_um,2.88349e+06
 trk_tile,bench_loop_close_cycles,34
-trk_tile,cell_area_um2,393282
+trk_tile,cell_area_um2,393892
 trk_tile,core_area_um2,605551
 trk_tile,die_area_um2,617253
 trk_tile,excepted_endpoints,0
 trk_tile,exceptions,2
-trk_tile,hold_slack_ns,0.043605
+trk_tile,hold_slack_ns,0.039432
 trk_tile,period_ns,7.352
-trk_tile,power_mw,38.4118
-trk_tile,setup_slack_ns,0.742851
+trk_tile,power_mw,38.3949
+trk_tile,setup_slack_ns,0.734802
 trk_tile,synth_cells,10825
 trk_tile,timed_endpoints,27580
-trk_tile,wire_length_um,960838
+trk_tile,wire_length_um,963062
