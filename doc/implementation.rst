@@ -93,3 +93,39 @@ the west margin under 70%, at the smallest area, and was kept. Its routed
 layout (run R22) has no violation in detailed routing and passes sign-off's
 LVS; its DRC verdict is that of the release run. The block's area goal of 7,000,000 um2 for this release is met
 with 95,141 um2 to spare.
+
+Tied SRAM inputs, clock leaves and the reset tree
+-------------------------------------------------
+
+Synthesis leaves two tie cells at the top, which drive some 2,000 tied
+inputs of the SRAMs and tiles (BIST ports, bit masks, unused write data,
+the end tiles' open chain inputs). The flow's repair merges tie cells whose
+loads lie near each other and buffers a merged net for its fanout, and the
+flow's timer gives a constant net no slew, while sign-off times it: in run
+R22 the north measurement SRAM's tied inputs sat on a buffer_1 and a
+buffer_8 at up to 1.03 ns against the SRAM's 0.595 ns. The placement now
+gives each macro's tied inputs tie cells of their own before placement,
+neighbouring pins of one value sharing one up to the library's fanout limit
+of 8 (267 tie cells), kept from repair (``flow/sunfish_trk/place.tcl``). A
+tie cell has no timing arc, so its net has no driver slew to pass on. The
+north measurement SRAM's pins face the 40 um channel, where no cell stands,
+so its read outputs reach the channel's ends (up to about 300 um) near the
+SRAM's 0.06 pF load limit: they get twice the layers' spacing, and the
+routed ECO repairs loads after its setup repair (run R23).
+
+The upper tiles' clock leaves stand in the north strip beside their clock
+pins, as the plan draws them; up to commit ``a42eed1`` they took the lower
+row's leaf height and stood some 1,130 um from their pins (run R23).
+
+The registers' reset tree is built after the timing-driven placement on
+the registers' places. Each of its buffers and repeaters is planned at the
+nearest place in a row free of placement blockages, so that the legalizer
+does not move it away from its branches; the tiles' six reset pins have a
+tree of their own, and the wires from the release gate to both roots carry
+repeaters. Repair still adds 48 buffers on reset nets of the routed block,
+against 66 in R22 and 161 in release 1.1; the target of none is open.
+
+Each tile input but the clock has an antenna diode beside its pin, since
+the tile's own antenna check cannot see the top's wires: without them a
+stricter reading of the kit's antenna deck found 16 gates over the limit in
+the block (R22), with them none (R23).

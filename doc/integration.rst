@@ -132,18 +132,16 @@ block. The abstract does not carry the block's own wires: its obstructions
 cover Metal1 to TopMetal2 over the whole outline, so the chip routes nothing
 over the block.
 
-Inside the block, sign-off's antenna check passed at both levels. We also ran
-the kit's antenna deck on the block's GDS in a stricter copy, in which a
+Inside the block, sign-off's antenna check passed at both levels. The kit's
+antenna deck was also run on the block's GDS in a stricter copy, in which a
 diode that only a higher metal joins earns no credit, because the tiles'
 abstract carries no antenna figures for the top's router. On the block of
-run R22 it reports 16 gates over the limit: the hold-delay cells of four
+run R22 it reported 16 gates over the limit: the hold-delay cells of four
 west inputs in each of the four tiles that have a west neighbour (for
 example ``dump_in[28]``), 90 to 105 um from their pins, at Metal3 ratios of
-389 and 511 against 200, where the kit's own deck and sign-off pass. A trial
-build with an antenna diode beside each tile input pin showed no marker, but
-its top then failed sign-off's slew limits at the north measurement SRAM,
-so the released block does not have the diodes. The chip's integrator
-should know of these 16 gates; they are an open item of the release.
+389 and 511 against 200, where the kit's own deck and sign-off passed. The
+tile now has an antenna diode beside each input pin but the clock, and on
+the block of run R23 the same deck reports no marker.
 
 Fill and density
 ----------------

@@ -75,3 +75,12 @@ R22,sunfish_trk,1,bd4a659,signoff,,,,,,,,"whole run: electrical failed (105 nort
 R22x,sunfish_trk,1,bd4a659,signoff,0.162,0.000,0.082,,,539320,,"trial with a diode beside each tile input: stricter antenna deck clean; electrical failed at the same SRAM pins; reverted"
 R22,sunfish_trk,1,bd4a659,signoff,0.255,0.000,0.070,,,536242,30484,"run of record, all but drc, --record: SIGNOFF FAIL on electrical alone, 28 passed; goals pass at 6904859 um2"
 R22y,sunfish_trk,1,bd4a659,route_eco,0.199,0.000,0.078,,0,5092006,30865,"trial: tile input diodes and a 0.59 ns slew limit in the routed ECO (1209 slews repaired); sign-off slack passed, electrical failed at the same 105 SRAM pins; not taken"
+R23a,sunfish_trk,1,bd4a659,cts,,,,,,,,"tie cell for each tied macro pin, kept from repair: stopped at the tile clock chain (16 buffers); upper tiles' leaves found 1130 um from their pins (leaf_y taken from the lower row)"
+R23b,sunfish_trk,1,bd4a659,route_eco,0.382,0.000,0.088,,0,5080272,30341,"tie cell for each pin, not kept: repair merged the north measurement SRAM's ties again; 3 read outputs over 0.06 pF"
+R23c,sunfish_trk,1,bd4a659,route_eco,0.290,0.000,0.068,,0,5110656,30792,"ties shared by up to 8 neighbouring pins, kept: 2 read outputs 0.01 pF over; 108 repair buffers on reset nets"
+R23d,sunfish_trk,1,bd4a659,signoff,0.329,0.000,0.054,,,,,"ties shared and kept, channel SRAM outputs at twice the spacing (a995d7d): --only electrical,slack passes every item; 111 repair buffers on reset nets"
+R23e,sunfish_trk,1,bd4a659,route_eco,0.183,0.000,0.070,,0,5070088,28481,"tiles' reset tree and release-link repeaters: 90 repair buffers on reset nets"
+R23,trk_tile,1,bd4a659,route,0.746,0.000,0.055,0,0,393892,14780,"tile with a diode beside each input but the clock (144); no router or antenna violation"
+R23,sunfish_trk,1,bd4a659,route_eco,0.161,0.000,0.102,,0,5068107,28618,"tree buffers at free places, repair_design after ECO setup repair: 48 repair buffers on reset nets; flow's electrical report empty"
+R23,trk_tile,1,bd4a659,signoff,0.735,0.000,0.039,,0,393892,,"whole sign-off with --record: SIGNOFF PASS, 28 passed"
+R23,sunfish_trk,1,bd4a659,signoff,0.223,0.000,0.055,,,519790,,"run of record, all but drc, --record: SIGNOFF PARTIAL, all 29 run passed; stricter antenna deck clean; own checks pass"
