@@ -224,7 +224,7 @@ Review of the release 1.2 floorplan
        written had 3 edges (5 tracks) with track use under 70% in the
        strip, the word select and the west margin, and was kept. R22: the
        routed top has no detailed-route violation and passes sign-off's
-       LVS; its DRC verdict is the release run's (R23).
+       LVS; R24 (release 1.2): DRC passes with the release bars.
    * - R15
      - The plan gave the east column and the band the width of the
        measurement SRAMs (702.83 um) where the loop SRAM in that column is
@@ -237,4 +237,9 @@ Review of the release 1.2 floorplan
      - The top's floorplan stage of every run since R21 (``macros: band
        from 115.28 to 3600.88 um, 266.72 um free between the code columns
        and the east column``); R22: no overflow at the channel's ends, and
-       no detailed-route violation.
+       no detailed-route violation, but sign-off's ``electrical`` failed on
+       105 tied inputs of the north measurement SRAM, which repair had left
+       on merged and buffered tie nets beside the channel. R23: each
+       macro's tied inputs on tie cells of their own, kept from repair, and
+       the SRAM's read outputs with twice the layers' spacing; sign-off's
+       ``electrical`` passes at every corner.

@@ -77,7 +77,7 @@ the outline from the tile's synthesized area at 58% utilization, the
 margins (110 um west and east, 30 um channels and band gap, 40 um north,
 10 um south) and the 649.74 um band, which give tiles of 1,141.92 by
 540.54 um (617,253 um2) and a block of
-3,716.16 by 1,858.08 um (6,904,859 um2, 2:1), with 7.2 um of spare
+3,716.16 by 1,858.08 um (6,904,923 um2, 2:1), with 7.2 um of spare
 height. The
 same scripts recompute the pins, the chain lengths, the mirrored upper row,
 the TopMetal strap plan (TopMetal1 every 24.41 um, 48 to the column pitch of
@@ -92,7 +92,7 @@ strip's west mouth, each with free tracks; the plan as written had 3 edges
 the west margin under 70%, at the smallest area, and was kept. Its routed
 layout (run R22) has no violation in detailed routing and passes sign-off's
 LVS; its DRC verdict is that of the release run. The block's area goal of 7,000,000 um2 for this release is met
-with 95,141 um2 to spare.
+with 95,077 um2 to spare.
 
 Tied SRAM inputs, clock leaves and the reset tree
 -------------------------------------------------

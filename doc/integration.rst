@@ -55,12 +55,12 @@ The state of each view (built, signed off or not) is given in the README.
 Placement in the chip
 ---------------------
 
-The block is a rectangle of 3,716.16 by 1,858.08 um (2:1, 6,904,859 um2). Samples enter on
+The block is a rectangle of 3,716.16 by 1,858.08 um (2:1, 6,904,923 um2). Samples enter on
 the west edge, the measurement port is on the east edge, and the ring,
 clocks, resets and scan ports are on the south edge. The block routes
 signals on Metal1 to Metal5. Every pin is a Metal2 or Metal3 rectangle on
 the die's edge, as the LEF gives it (figures from ``make handoff`` on the
-build of run R22, in um from the lower left corner):
+build of the release run R24, in um from the lower left corner):
 
 .. list-table::
    :header-rows: 1
@@ -115,9 +115,9 @@ alternating, over the whole area. The TopMetal1 straps are upright, VSS at
 x = 27.09 + 48.82k um and VDD at x = 51.50 + 48.82k um. The TopMetal2 straps
 run east to west and end on the west and east edges, 36 of each supply, VSS
 at y = 53.07 + 50k um and VDD at y = 78.07 + 50k um (from the top's
-floorplan of run R22). The chip's grid must join
+floorplan of runs R22 to R24, which did not change it). The chip's grid must join
 every TopMetal2 strap at both ends, which is how sign-off feeds the block.
-The block's own static IR drop is 0.67% (VDD) and 0.53% (VSS) in run R22, the six tiles'
+The block's own static IR drop is 0.66% (VDD) and 0.53% (VSS) in run R23, the six tiles'
 current included, against the 1.5% a rail that the block is allowed, and the
 chip's grid must keep its own share to 1.5%.
 
@@ -153,7 +153,7 @@ Activ to TopMetal2. Its TopMetal1 and TopMetal2 fill keeps 3 um clear of the
 places where the top's straps cross it (see Power above), in two lines of
 squares between each pair of straps. The block's own fill stays outside the
 tiles and the SRAMs. Densities after fill, from sign-off's density deck
-(run R22):
+(run R24, the release run of 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -171,8 +171,8 @@ tiles and the SRAMs. Densities after fill, from sign-off's density deck
      - 22.0%
      - at least 15%
    * - Metal1 to Metal5
-     - 37.1 to 50.0%
-     - 41.8 to 48.2%
+     - 37.0 to 49.8%
+     - 41.8 to 48.1%
      - 35 to 60%
    * - TopMetal1
      - 34.6% (fill only)
@@ -183,13 +183,14 @@ tiles and the SRAMs. Densities after fill, from sign-off's density deck
      - 48.0%
      - 25 to 70%
 
-In run R22 the tile passed its DRC with the density rules, local windows
-included, and the kit's extra rules, and the block's density deck found
-nothing. The block's whole DRC was stopped there during the kit's extra
-rules, after one of them (``M3.d``, Metal3 area at least 0.144 um2) had
-marked 36 small Metal3 shapes 3.8 um inside the tiles' east edges; the
-block's DRC verdict is that of the release run (R23), which leaves the extra
-rules out for a design of this size. The chip's fill must keep out of the block's outline,
+In run R23 the tile passed its DRC with the density rules, local windows
+included, and the kit's extra rules. In the release run R24 both levels
+passed sign-off's DRC with the density rules; the release leaves the kit's
+extra rules out for designs of over 10,000 cells. On the block the extra
+rules were not completed: in R22's whole run one of them (``M3.d``, Metal3
+area at least 0.144 um2) had marked 36 small Metal3 shapes 3.8 um inside
+the tiles' east edges when the run was stopped for time. This stays an
+open item of the release. The chip's fill must keep out of the block's outline,
 which the abstract's obstructions already cover.
 
 Timing budgets
@@ -200,8 +201,9 @@ so the chip's clock tree must give the neighbours the same insertion delay
 as this block. The table gives it from each clock port, as the mean arrival
 at the registers that launch or capture that clock's ports, and as the
 arrival at the register near the mean of all the top's registers from which
-the SDC files count their port delays (``make handoff`` on the build of run
-R22, with each corner's SPEF and the tile's view at that corner):
+the SDC files count their port delays (``make handoff`` in the clone of the
+release run R24, commit ``59aeda2``, with each corner's SPEF and the tile's
+view at that corner):
 
 .. list-table::
    :header-rows: 1
@@ -213,34 +215,34 @@ R22, with each corner's SPEF and the tile's view at that corner):
      - SDC reference register (ns)
    * - ``clk``
      - slow
-     - 2.621
-     - 2.566 to 2.645
-     - 2.647
+     - 2.420
+     - 2.386 to 2.461
+     - 2.445
    * - ``clk``
      - typical
-     - 1.652
-     - 1.609 to 1.671
-     - 1.668
+     - 1.525
+     - 1.498 to 1.544
+     - 1.533
    * - ``clk``
      - fast
-     - 1.119
-     - 1.084 to 1.130
-     - 1.127
+     - 1.037
+     - 1.016 to 1.050
+     - 1.034
    * - ``ring_clk``
      - slow
-     - 0.555
-     - 0.550 to 0.562
-     - 0.552
+     - 0.632
+     - 0.620 to 0.642
+     - 0.640
    * - ``ring_clk``
      - typical
-     - 0.351
-     - 0.349 to 0.353
-     - 0.350
+     - 0.395
+     - 0.389 to 0.399
+     - 0.397
    * - ``ring_clk``
      - fast
-     - 0.239
-     - 0.237 to 0.240
-     - 0.238
+     - 0.264
+     - 0.261 to 0.267
+     - 0.263
 
 The port budgets outside the block are:
 
@@ -317,7 +319,7 @@ The block has 16 scan chains, selected by ``scan_en`` with ``test_mode`` at
 the top's ``clk`` registers and chain 15 through its ``ring_clk`` registers.
 In test mode the resets bypass their synchronizers, so shifting never resets
 a register, and every clock gate is open while ``scan_en`` is high. The
-chains of the routed block (run R22) are:
+chains of the routed block (run R24, the hand-off's figures) are:
 
 .. list-table::
    :header-rows: 1

@@ -22,7 +22,7 @@ With the band of four columns (three code columns of 784.48 um and an east
 column of 784.48 um, 40 um apart) the SRAMs span 3,257.92 um, and the tile
 rows set the width. The scripts derive the rest: tiles of 1,141.92 by
 540.54 um (617,253 um2 at 58%, under the locked 621,500), a die of 3,716.16
-by 1,858.08 um (6,904,859 um2, 2.000:1), 266.72 um of band width free
+by 1,858.08 um (6,904,923 um2, 2.000:1), 266.72 um of band width free
 between the code columns and the east column, an east strip of 187.01 um,
 and TopMetal1 straps 24.41 um apart (48 to the column pitch of 1,171.68 um).
 

@@ -237,7 +237,7 @@ Before and after
      - R22
    * - Block outline
      - 4,231.68 x 2,115.96 um, 8,954,070 um2
-     - 3,716.16 x 1,858.08 um, 6,904,859 um2 (-22.9%)
+     - 3,716.16 x 1,858.08 um, 6,904,923 um2 (-22.9%)
    * - Tile outline
      - 1,313.76 x 472.50 um, 620,752 um2
      - 1,141.92 x 540.54 um, 617,253 um2

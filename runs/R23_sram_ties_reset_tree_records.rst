@@ -215,7 +215,7 @@ Before and after
      - R23
    * - Block outline
      - 4,231.68 x 2,115.96 um, 8,954,070 um2
-     - 3,716.16 x 1,858.08 um, 6,904,859 um2
+     - 3,716.16 x 1,858.08 um, 6,904,923 um2
      - the same as R22
    * - Tile outline
      - 1,313.76 x 472.50 um, 620,752 um2

@@ -84,3 +84,5 @@ R23,trk_tile,1,bd4a659,route,0.746,0.000,0.055,0,0,393892,14780,"tile with a dio
 R23,sunfish_trk,1,bd4a659,route_eco,0.161,0.000,0.102,,0,5068107,28618,"tree buffers at free places, repair_design after ECO setup repair: 48 repair buffers on reset nets; flow's electrical report empty"
 R23,trk_tile,1,bd4a659,signoff,0.735,0.000,0.039,,0,393892,,"whole sign-off with --record: SIGNOFF PASS, 28 passed"
 R23,sunfish_trk,1,bd4a659,signoff,0.223,0.000,0.055,,,519790,,"run of record, all but drc, --record: SIGNOFF PARTIAL, all 29 run passed; stricter antenna deck clean; own checks pass"
+R24,trk_tile,1,bd4a659,signoff,0.735,0.000,0.039,,0,393892,14780,"release 1.2 from a clean clone of 59aeda2 (--release): SIGNOFF PASS, 29 passed; GDS equal to R23's"
+R24,sunfish_trk,1,bd4a659,signoff,0.223,0.000,0.055,,0,519789,28603,"release 1.2 (--release): SIGNOFF PASS, 31 passed, DRC with density; own checks pass; make handoff manifest names 59aeda2, clean tree"
