@@ -86,3 +86,5 @@ R23,trk_tile,1,bd4a659,signoff,0.735,0.000,0.039,,0,393892,,"whole sign-off with
 R23,sunfish_trk,1,bd4a659,signoff,0.223,0.000,0.055,,,519790,,"run of record, all but drc, --record: SIGNOFF PARTIAL, all 29 run passed; stricter antenna deck clean; own checks pass"
 R24,trk_tile,1,bd4a659,signoff,0.735,0.000,0.039,,0,393892,14780,"release 1.2 from a clean clone of 59aeda2 (--release): SIGNOFF PASS, 29 passed; GDS equal to R23's"
 R24,sunfish_trk,1,bd4a659,signoff,0.223,0.000,0.055,,0,519789,28603,"release 1.2 (--release): SIGNOFF PASS, 31 passed, DRC with density; own checks pass; make handoff manifest names 59aeda2, clean tree"
+R23f,sunfish_trk,1,bd4a659,signoff,,,,,,,,"first run of record on 2855e79: rtl and structure stopped (a tie net named as its cell, which Verilog cannot hold); stopped and redone after e183c25"
+R23g,sunfish_trk,1,bd4a659,own-checks,,,,,,,,"make own-checks: tile_models failed at typical (199 ps at 14 ports) on a typical tile view left from before the tile's rebuild; passed with the view rebuilt (18/16/12 ps); bfa8602"

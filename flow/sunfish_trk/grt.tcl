@@ -62,9 +62,9 @@ set_false_path -from [get_ports scan_en]
 
 # An SRAM whose pin edge faces another SRAM's back across the channel has no
 # cell near its pins, so its read outputs run to the channel's ends, up to
-# about 300 um, and three of them came within 0.01 pF over the SRAM's
-# 0.06 pF load limit. These nets get twice the layers' spacing, which takes
-# most of the coupling off their wires.
+# about 300 um, and two of them came 0.01 pF over the SRAM's 0.06 pF load
+# limit (R23). These nets get twice the layers' spacing, which takes most of
+# the coupling off their wires.
 set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] ni $sram_masters} continue; set inst }]
 create_ndr -name sram_channel_output -spacing *2
 set channel_outputs 0

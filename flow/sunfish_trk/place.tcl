@@ -129,6 +129,9 @@ proc split_loads {loads parts} {
 # was moved by the legalizer to the nearest free row, often the east strip,
 # up to a thousand um from where its branches were planned, and repair then
 # strung buffers on them (R22): each is planned at a free place instead.
+# Free pieces of rows shorter than 20 um are left out, and a buffer stands
+# at least 5 um inside a piece's ends, so that it is placed where it is
+# planned.
 proc free_intervals {} {
     set block [ord::get_db_block]
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
