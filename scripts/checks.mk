@@ -148,7 +148,8 @@ own-target-figures:
 	$(call tile_clock_pins,fast)
 
 # Targets that sign-off leaves out: utilization, clock trees, the clocks of chain
-# neighbours, hold delays, channels, outline and tile pins
+# neighbours, hold delays, channels, outline, repair buffers on the reset trees
+# and tile pins
 judge_targets = $(PYTHON) scripts/judge_targets.py --plan flow/plan.tcl --synth $(B)/trk_tile/synth.v --lib $(SLOW_LIB)
 
 own-targets: THREADS = $(CHECK_THREADS)
@@ -162,7 +163,7 @@ own-selftest-targets:
 		--result $(CHECKS)/selftest/targets/result > $(CHECKS)/selftest/targets.log 2>&1; \
 	scripts/expect_failure.sh targets $$? $(CHECKS)/selftest/targets.log "MISS utilization" "MISS tile_clock" \
 		"MISS block_clock" "MISS neighbour_clock fast: .* u_tile_4 and u_tile_5 0.150 ns apart" \
-		"MISS hold_buffers" "MISS channels" "MISS outline" "MISS tile_pins"
+		"MISS hold_buffers" "MISS channels" "MISS outline" "MISS reset_buffers 3 repair buffers" "MISS tile_pins"
 
 # Every check, then one line each. A check that left no result could not run.
 own-checks:

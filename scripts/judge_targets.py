@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Verdict on the floorplan, clock and hold targets that sign-off does not
-measure, from the figures of the levels' databases and the flat clock arrivals."""
+"""Verdict on the floorplan, clock, hold and reset tree targets that sign-off
+does not measure, from the figures of the levels' databases and the flat clock
+arrivals."""
 
 import argparse
 import re
@@ -140,6 +141,12 @@ def main():
         ratio = float(top["die_width_um"]) / float(top["die_height_um"])
         judge("outline", abs(ratio - 2.0) < 0.01,
               f"{top['die_width_um']} x {top['die_height_um']} um, {ratio:.3f}:1")
+
+        # Reset trees of the top, sized so that repair adds no buffer on them
+        count = int(top["reset_repair_buffers"])
+        judge("reset_buffers", count == 0,
+              f"{count} repair buffers on the reset trees ({top['stage']})"
+              + (f" ({top['reset_repair_names']})" if count else ""))
 
         # Tile pins
         pairs, wrong, south = int(tile["chain_pin_pairs"]), int(tile["chain_pins_wrong"]), int(tile["south_pins_wrong"])

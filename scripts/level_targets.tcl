@@ -151,6 +151,14 @@ if {$level eq "sunfish_trk"} {
         }
     }
     dict set figures chain_neighbours [lsort -unique $neighbours]
+
+    # Buffers that repair put on the reset trees, below the release register
+    source flow/lib/report.tcl
+    source flow/$level/setup.tcl
+    set found [reset_repair_buffers [lindex $::reset_sync_stages end] {reset_tree tile_reset}]
+    set on_reset [lsearch -all -inline -not -index 4 $found branch]
+    dict set figures reset_repair_buffers [llength $on_reset]
+    dict set figures reset_repair_names [lrange [lmap entry $on_reset { lindex $entry 0 }] 0 9]
 }
 
 set channel [open $out.figures w]

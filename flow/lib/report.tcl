@@ -108,30 +108,49 @@ proc reset_release_gate {register} {
 # Buffers and inverters that repair has put on the release net's trees: every
 # one met on the way from the release register through its bypass mux down to
 # the registers and tiles, other than the trees' own (named PREFIX*). Each is
-# listed with the net it drives and that net's pin-box half perimeter.
+# listed with the net it drives, that net's pin-box half perimeter, and where
+# it stands: "tree" below the mux, "release" between the register and the mux,
+# or "branch" on a wire that leaves the register's output for other loads and
+# never reaches the mux (the scan chain's next register), which is no reset net.
+proc buffer_output {inst} {
+    foreach other [$inst getITerms] {
+        if {[$other isOutputSignal]} { return [$other getNet] }
+    }
+    return NULL
+}
+proc reaches_inst {net target depth} {
+    if {$depth > 64} { error "reset: buffers nested over 64 deep on [$net getName]" }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {$inst eq $target} { return 1 }
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+            set output [buffer_output $inst]
+            if {$output ne "NULL" && [reaches_inst $output $target [expr {$depth + 1}]]} { return 1 }
+        }
+    }
+    return 0
+}
 proc reset_repair_buffers {register prefixes} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set gate [reset_release_gate $register]
     set start [[[$block findInst $register] findITerm Q] getNet]
-    set nets [list $start]
+    set nets [list [list $start 0]]
     set seen [dict create [$start getName] 1]
     set found {}
     while {[llength $nets]} {
-        set net [lindex $nets 0]
+        lassign [lindex $nets 0] net below
         set nets [lrange $nets 1 end]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {$inst ne $gate && ![regexp {^sg13g2_(buf|inv|dlygate)} $master]} continue
-            set output ""
-            foreach other [$inst getITerms] {
-                if {[$other isOutputSignal]} { set output [$other getNet] }
-            }
-            if {$output eq "" || $output eq "NULL" || [dict exists $seen [$output getName]]} continue
+            set output [buffer_output $inst]
+            if {$output eq "NULL" || [dict exists $seen [$output getName]]} continue
             dict set seen [$output getName] 1
-            lappend nets $output
+            lappend nets [list $output [expr {$below || $inst eq $gate}]]
             if {$inst eq $gate} continue
             set own 0
             foreach prefix $prefixes {
@@ -139,7 +158,14 @@ proc reset_repair_buffers {register prefixes} {
             }
             if {!$own} {
                 set box [$output getTermBBox]
-                lappend found [list [$inst getName] $master [$output getName] [expr {double([$box dx] + [$box dy]) / $dbu}]]
+                if {$below} {
+                    set place tree
+                } elseif {[reaches_inst $output $gate 0]} {
+                    set place release
+                } else {
+                    set place branch
+                }
+                lappend found [list [$inst getName] $master [$output getName] [expr {double([$box dx] + [$box dy]) / $dbu}] $place]
             }
         }
     }
@@ -150,9 +176,11 @@ proc reset_repair_buffers {register prefixes} {
 # NAME.reset.rpt with one line for each, and printed
 proc report_reset_buffers {name} {
     set found [reset_repair_buffers [lindex $::reset_sync_stages end] {reset_tree tile_reset}]
+    set on_reset [lsearch -all -inline -not -index 4 $found branch]
     set channel [open $::out/$name.reset.rpt w]
-    puts $channel "repair buffers on the reset trees: [llength $found]"
+    puts $channel "repair buffers on the reset trees: [llength $on_reset]"
+    puts $channel "repair buffers on branches of the release register's output that reach no reset pin: [expr {[llength $found] - [llength $on_reset]}]"
     foreach entry $found { puts $channel [join $entry \t] }
     close $channel
-    puts "$name: [llength $found] repair buffers on the reset trees"
+    puts "$name: [llength $on_reset] repair buffers on the reset trees, [expr {[llength $found] - [llength $on_reset]}] on other branches of the release register's output"
 }
