@@ -38,6 +38,8 @@ MACRO_SLOW_LIBS_sunfish_trk := $(SRAM_SLOW_LIBS) $(TILE_VIEWS)/trk_tile_slow.lib
 MACRO_FAST_LIBS_sunfish_trk := $(SRAM_FAST_LIBS) $(TILE_VIEWS)/trk_tile_fast.lib
 # Every layout stage times against the macros' views, so their content is one
 # of each stage's inputs
+# The top's placement plans its reset trees with a script of its own
+PLACE_FILES_sunfish_trk := flow/sunfish_trk/reset_tree.tcl scripts/reset_plan.py
 MACRO_VIEWS_sunfish_trk := $(MACRO_LEFS_sunfish_trk) $(MACRO_SLOW_LIBS_sunfish_trk) $(MACRO_FAST_LIBS_sunfish_trk)
 
 # Sign-off's RC at each corner: the nominal extraction's capacitance times this
@@ -64,7 +66,7 @@ endef
 pnr_env = FLOW_LEVEL=$(1) FLOW_OUT=$(B)/$(1) FLOW_NETLIST=$(B)/$(1)/synth.v FLOW_SDC=constraints/$(1).func.sdc \
 	FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEF=$(CELL_LEF) FLOW_SLOW_LIB=$(SLOW_LIB) FLOW_FAST_LIB=$(FAST_LIB) \
 	FLOW_MACRO_LEFS="$(MACRO_LEFS_$(1))" FLOW_MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS_$(1))" \
-	FLOW_MACRO_FAST_LIBS="$(MACRO_FAST_LIBS_$(1))" FLOW_PYTHON=$(PYTHON) FLOW_CORNER_SPEF=scripts/corner_spef.py \
+	FLOW_MACRO_FAST_LIBS="$(MACRO_FAST_LIBS_$(1))" FLOW_PYTHON=$(PYTHON) FLOW_CORNER_SPEF=scripts/corner_spef.py FLOW_RESET_PLAN=scripts/reset_plan.py \
 	FLOW_CORNER_CAP_SLOW=$(corner_cap_slow) FLOW_CORNER_CAP_FAST=$(corner_cap_fast)
 
 # Stages of one level
@@ -84,7 +86,7 @@ $(B)/$(1)/floorplan.def: $(B)/$(1)/floorplan.stamp
 	$$(call pnr_env,$(1)) $$(call run_pnr,flow/run_floorplan.tcl,$(B)/$(1)/floorplan.log)
 
 $(B)/$(1)/place.stamp: $(B)/$(1)/floorplan.def FORCE
-	$$(call stamp,$(B)/$(1)/floorplan.def flow/run_place.tcl $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl $$(MACRO_VIEWS_$(1)))
+	$$(call stamp,$(B)/$(1)/floorplan.def flow/run_place.tcl $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl $$(PLACE_FILES_$(1)) $$(MACRO_VIEWS_$(1)))
 
 $(B)/$(1)/place.def: $(B)/$(1)/place.stamp
 	$$(call pnr_env,$(1)) $$(call run_pnr,flow/run_place.tcl,$(B)/$(1)/place.log)

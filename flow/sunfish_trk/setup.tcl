@@ -33,9 +33,11 @@ set macro_tie_fanout 8
 set tile_reset_buffer sg13g2_buf_16
 set reset_tree_buffer sg13g2_buf_8
 set reset_tree_trunk sg13g2_buf_16
-set reset_tree_reach 400.0
+set reset_tree_reach 300.0
 set reset_tree_fanout 6
 set reset_tree_leaf_span 200.0
+# Grid of the reset plan's ways through the free rows, in um
+set reset_tree_grid 10.0
 set place_layers Metal2-Metal5
 set scan_chains_clk {{scan_in[12] scan_out[12]} {scan_in[13] scan_out[13]} {scan_in[14] scan_out[14]}}
 set scan_chains_ring {{scan_in[15] scan_out[15]}}
