@@ -85,6 +85,25 @@ foreach sram $srams {
 }
 puts "grt: $channel_outputs SRAM outputs into a channel with twice the spacing"
 
+# The reset trees' trunks run up to reset_tree_reach between buffers, past
+# switching neighbours whose coupling could pull them far enough to reset
+# registers, which repair buffers against. With repeaters every 400 um it
+# buffered five trunks, and one with twice the spacing; every 300 um, one,
+# and none with twice the spacing; every 250 um, one, in the west margin
+# beside the chains' climb (R25). The trunks, driven by the trees' trunk
+# buffers and repeaters, get twice the layers' spacing.
+create_ndr -name reset_trunk -spacing *2
+set reset_trunks 0
+foreach inst [$block getInsts] {
+    if {![string match reset_tree* [$inst getName]] && ![string match tile_reset* [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne $reset_tree_trunk} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    assign_ndr -ndr reset_trunk -net [$net getName]
+    incr reset_trunks
+}
+puts "grt: $reset_trunks reset tree trunk nets with twice the spacing"
+
 global_route -verbose -congestion_iterations $route_congestion_rounds -congestion_report_file $out/grt.congestion.rpt
 estimate_parasitics -global_routing
 
