@@ -120,8 +120,11 @@ set_dont_touch [get_nets [list [$release_net getName] [$tile_reset_net getName]]
 # so that long wires get repeaters and not slow edges
 set_max_transition $place_max_slew [current_design]
 
-# Placement with the chains, then repair
-global_placement -density $place_density -timing_driven
+# Placement with the chains, then repair. The code feeder's word select
+# fills the strip's Metal5 to the floorplan rule's limit (95th percentile of
+# 70% in one build, 64% in another): placement that swells cells where the
+# global routes crowd took its mean use from 49.9% to 44.6% (R25).
+global_placement -density $place_density -timing_driven -routability_driven
 unset_dont_touch [get_nets [list [$release_net getName] [$tile_reset_net getName]]]
 unset_dont_touch [get_cells [$tile_reset_inst getName]]
 build_reset_trees $release_net $tile_reset_inst $release_gate
