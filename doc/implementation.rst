@@ -117,13 +117,23 @@ The upper tiles' clock leaves stand in the north strip beside their clock
 pins, as the plan draws them; up to commit ``a42eed1`` they took the lower
 row's leaf height and stood some 1,130 um from their pins (run R23).
 
-The registers' reset tree is built after the timing-driven placement on
-the registers' places. Each of its buffers and repeaters is planned at the
-nearest place in a row free of placement blockages, so that the legalizer
-does not move it away from its branches; the tiles' six reset pins have a
-tree of their own, and the wires from the release gate to both roots carry
-repeaters. Repair still adds 48 buffers on reset nets of the routed block,
-against 66 in R22 and 161 in release 1.1; the target of none is open.
+The reset trees are planned after the timing-driven placement, on the
+registers' places, by ``scripts/reset_plan.py``. Every branch is routed
+through the rows free of placement blockages, round the SRAMs, their halos
+and the tile array, with repeaters every 300 um at most along that way; a
+leaf holds at most six registers within 200 um and none across a wall. The
+tiles' six reset pins, which face the strips below and above the tile rows,
+hang from a head buffer beside the release gate along the shortest ways to
+them: a comb along the lower strip, and up the east margin along the upper
+strip. The trunks are routed with twice the layers' spacing, since repair
+buffers reset nets that switching neighbours could pull, and the top's
+placement is routability-driven, which keeps the word select's Metal5 under
+the floorplan rule. Repair adds no buffer on the reset trees at any stage
+(run R25), against 46 in R23 counted the same way; R23's own count, with
+the two buffers on the scan branch of the release register's output, was
+48, and release 1.1's, counted so, 161. The trees of R23 planned repeaters on straight lines: where
+an SRAM stood between a buffer and its child, the wire went round it and
+repair buffered it, and the tiles' tree crossed the die twice.
 
 Each tile input but the clock has an antenna diode beside its pin, since
 the tile's own antenna check cannot see the top's wires: without them a

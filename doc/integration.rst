@@ -117,7 +117,7 @@ run east to west and end on the west and east edges, 36 of each supply, VSS
 at y = 53.07 + 50k um and VDD at y = 78.07 + 50k um (from the top's
 floorplan of runs R22 to R24, which did not change it). The chip's grid must join
 every TopMetal2 strap at both ends, which is how sign-off feeds the block.
-The block's own static IR drop is 0.66% (VDD) and 0.53% (VSS) in run R23, the six tiles'
+The block's own static IR drop is 0.67% (VDD) and 0.53% (VSS) in run R25, the six tiles'
 current included, against the 1.5% a rail that the block is allowed, and the
 chip's grid must keep its own share to 1.5%.
 
@@ -141,7 +141,7 @@ west inputs in each of the four tiles that have a west neighbour (for
 example ``dump_in[28]``), 90 to 105 um from their pins, at Metal3 ratios of
 389 and 511 against 200, where the kit's own deck and sign-off passed. The
 tile now has an antenna diode beside each input pin but the clock, and on
-the block of run R23 the same deck reports no marker.
+the blocks of runs R23 and R25 the same deck reports no marker.
 
 Fill and density
 ----------------
@@ -184,13 +184,16 @@ tiles and the SRAMs. Densities after fill, from sign-off's density deck
      - 25 to 70%
 
 In run R23 the tile passed its DRC with the density rules, local windows
-included, and the kit's extra rules. In the release run R24 both levels
-passed sign-off's DRC with the density rules; the release leaves the kit's
-extra rules out for designs of over 10,000 cells. On the block the extra
-rules were not completed: in R22's whole run one of them (``M3.d``, Metal3
-area at least 0.144 um2) had marked 36 small Metal3 shapes 3.8 um inside
-the tiles' east edges when the run was stopped for time. This stays an
-open item of the release. The chip's fill must keep out of the block's outline,
+included, and the kit's extra rules. Sign-off's release bars leave the extra
+rules out for designs of over 10,000 cells, so they were run on the block
+apart: on release 1.2's GDS (run R26) and in the whole run of R25 on the
+block as it now stands, with no counted marker. On release 1.2's GDS the
+kit's files held 32 ``M3.d`` markers (Metal3 area at least 0.144 um2)
+3.3 um inside the tiles' east edges, which sign-off does not count, since
+the tiles are black boxes there: in the block's GDS these
+shapes are 0.1449 um2, a tile's wire joined with the Metal3 of its via
+cells, and only sign-off's flattened copy of the block lacks the via cells'
+metal (R26). The chip's fill must keep out of the block's outline,
 which the abstract's obstructions already cover.
 
 Timing budgets

@@ -88,3 +88,17 @@ R24,trk_tile,1,bd4a659,signoff,0.735,0.000,0.039,,0,393892,14780,"release 1.2 fr
 R24,sunfish_trk,1,bd4a659,signoff,0.223,0.000,0.055,,0,519789,28603,"release 1.2 (--release): SIGNOFF PASS, 31 passed, DRC with density; own checks pass; make handoff manifest names 59aeda2, clean tree"
 R23f,sunfish_trk,1,bd4a659,signoff,,,,,,,,"first run of record on 2855e79: rtl and structure stopped (a tie net named as its cell, which Verilog cannot hold); stopped and redone after e183c25"
 R23g,sunfish_trk,1,bd4a659,own-checks,,,,,,,,"make own-checks: tile_models failed at typical (199 ps at 14 ports) on a typical tile view left from before the tile's rebuild; passed with the view rebuilt (18/16/12 ps); bfa8602"
+R25a1,sunfish_trk,1,bd4a659,route_eco,0.195,0.000,0.093,,0,,,"reset trees planned round the walls, repeaters every 400 um: 0 repair buffers on the trees to the clock tree stage, 5 from global routing (neighbour coupling); not kept"
+R25a2,sunfish_trk,1,bd4a659,grt,,,,17,,,,"every 400 um, trunks at twice the spacing: 1 repair buffer on the trees; 17 edges over (22 tracks)"
+R25a3,sunfish_trk,1,bd4a659,grt,0.411,0.000,0.052,8,,,28228,"every 300 um: 1 repair buffer on the trees; word select Metal5 95th percentile 70.0% (track use MISS)"
+R25a4,sunfish_trk,1,bd4a659,route_eco,0.173,0.000,0.100,17,0,,,"every 300 um, trunks at twice the spacing: 0 repair buffers on the trees at every stage; word select Metal5 70.0% (track use MISS)"
+R25a5,sunfish_trk,1,bd4a659,grt,0.417,0.000,0.053,13,,,28274,"every 300 um, twice the spacing on Metal2 to Metal4 only: 0 on the trees; word select Metal5 70.0%"
+R25a6,sunfish_trk,1,bd4a659,grt,0.542,0.000,0.078,8,,,28498,"every 250 um: 1 repair buffer on the trees (west margin); not kept"
+R25a7,sunfish_trk,1,bd4a659,grt,0.599,0.000,0.074,13,,,28512,"every 250 um, twice the spacing: 0 on the trees; word select Metal5 70.0%"
+R25,sunfish_trk,1,bd4a659,place,-0.658,-1.094,-0.494,,,5097132,29906,"kept: every 300 um, trunks at twice the spacing, routability-driven placement (6708dba); 0 repair buffers on the reset trees (R23: 39)"
+R25,sunfish_trk,1,bd4a659,grt,0.561,0.000,0.063,9,,5068644,28110,"0 repair buffers on the reset trees (R23: 46); track use pass, word select Metal5 64.2%"
+R25,sunfish_trk,1,bd4a659,route_eco,0.419,0.000,0.069,,0,5068963,28152,"0 router and antenna violations; 0 repair buffers on the reset trees (R23: 46)"
+R25a,sunfish_trk,1,bd4a659,signoff,0.379,0.000,0.008,,0,520646,,"whole run with --record, not --release (DRC with the kit's extra rules, 3139 s): SIGNOFF PASS, 30 passed; worst removal 0.008 ns (shift, fast, rst_n)"
+R25b,sunfish_trk,1,bd4a659,signoff,0.376,0.000,0.077,,,517840,,"fd6c43e (synchronizer stages side by side, delay cell kept): run of record, all but drc: SIGNOFF FAIL on antenna alone (net3747 Metal2 204.48 against 200), 28 passed; reverted in ff97158"
+R25c,sunfish_trk,1,bd4a659,signoff,0.379,0.000,0.008,,,520646,,"ff97158 (R25a's layout rebuilt): run of record, all but drc, --record: SIGNOFF PARTIAL, all 29 run passed, figures equal to R25a's; own checks pass"
+R26,sunfish_trk,1,bd4a659,signoff,,,,,0,,,"release 1.2's GDS (59aeda2 clone), --only drc without --release: the kit's extra rules completed, PASS (2694 s); 32 M3.d markers inside the tile black boxes, not counted (sign-off's flattened copy lacks the tiles' via cells' Metal3)"
