@@ -129,11 +129,12 @@ strip. The trunks are routed with twice the layers' spacing, since repair
 buffers reset nets that switching neighbours could pull, and the top's
 placement is routability-driven, which keeps the word select's Metal5 under
 the floorplan rule. Repair adds no buffer on the reset trees at any stage
-(run R25), against 46 in R23 counted the same way; R23's own count, with
-the two buffers on the scan branch of the release register's output, was
-48, and release 1.1's, counted so, 161. The trees of R23 planned repeaters on straight lines: where
-an SRAM stood between a buffer and its child, the wire went round it and
-repair buffered it, and the tiles' tree crossed the die twice.
+(run R25), against 46 in R23 counted the same way; R23's own count, with the
+two buffers on the scan branch of the release register's output, was 48, and
+release 1.1's, counted so, 161. The trees of R23 planned repeaters on
+straight lines: where an SRAM stood between a buffer and its child, the wire
+went round it and repair buffered it, and the tiles' tree crossed the die
+twice.
 
 Each tile input but the clock has an antenna diode beside its pin, since
 the tile's own antenna check cannot see the top's wires: without them a

@@ -60,7 +60,8 @@ the west edge, the measurement port is on the east edge, and the ring,
 clocks, resets and scan ports are on the south edge. The block routes
 signals on Metal1 to Metal5. Every pin is a Metal2 or Metal3 rectangle on
 the die's edge, as the LEF gives it (figures from ``make handoff`` on the
-build of the release run R24, in um from the lower left corner):
+build of the release run R27 of release 1.2.1, in um from the lower left
+corner; they are those of R24, release 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +154,8 @@ Activ to TopMetal2. Its TopMetal1 and TopMetal2 fill keeps 3 um clear of the
 places where the top's straps cross it (see Power above), in two lines of
 squares between each pair of straps. The block's own fill stays outside the
 tiles and the SRAMs. Densities after fill, from sign-off's density deck
-(run R24, the release run of 1.2):
+(tile: run R24, the release run of 1.2; block: run R27, the release run of
+1.2.1):
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +174,7 @@ tiles and the SRAMs. Densities after fill, from sign-off's density deck
      - at least 15%
    * - Metal1 to Metal5
      - 37.0 to 49.8%
-     - 41.8 to 48.1%
+     - 41.7 to 48.1%
      - 35 to 60%
    * - TopMetal1
      - 34.6% (fill only)
@@ -205,7 +207,7 @@ as this block. The table gives it from each clock port, as the mean arrival
 at the registers that launch or capture that clock's ports, and as the
 arrival at the register near the mean of all the top's registers from which
 the SDC files count their port delays (``make handoff`` in the clone of the
-release run R24, commit ``59aeda2``, with each corner's SPEF and the tile's
+release run R27 of release 1.2.1, commit ``c44ec03``, with each corner's SPEF and the tile's
 view at that corner):
 
 .. list-table::
@@ -218,34 +220,34 @@ view at that corner):
      - SDC reference register (ns)
    * - ``clk``
      - slow
-     - 2.420
-     - 2.386 to 2.461
-     - 2.445
+     - 2.361
+     - 2.318 to 2.436
+     - 2.405
    * - ``clk``
      - typical
-     - 1.525
-     - 1.498 to 1.544
-     - 1.533
+     - 1.486
+     - 1.461 to 1.534
+     - 1.510
    * - ``clk``
      - fast
-     - 1.037
-     - 1.016 to 1.050
-     - 1.034
+     - 1.007
+     - 0.992 to 1.039
+     - 1.017
    * - ``ring_clk``
      - slow
-     - 0.632
-     - 0.620 to 0.642
-     - 0.640
+     - 0.579
+     - 0.574 to 0.588
+     - 0.579
    * - ``ring_clk``
      - typical
-     - 0.395
-     - 0.389 to 0.399
-     - 0.397
+     - 0.367
+     - 0.365 to 0.368
+     - 0.366
    * - ``ring_clk``
      - fast
-     - 0.264
-     - 0.261 to 0.267
-     - 0.263
+     - 0.250
+     - 0.247 to 0.252
+     - 0.249
 
 The port budgets outside the block are:
 
@@ -322,7 +324,7 @@ The block has 16 scan chains, selected by ``scan_en`` with ``test_mode`` at
 the top's ``clk`` registers and chain 15 through its ``ring_clk`` registers.
 In test mode the resets bypass their synchronizers, so shifting never resets
 a register, and every clock gate is open while ``scan_en`` is high. The
-chains of the routed block (run R24, the hand-off's figures) are:
+chains of the routed block (run R27, the hand-off's figures, as in R24) are:
 
 .. list-table::
    :header-rows: 1

@@ -102,3 +102,5 @@ R25a,sunfish_trk,1,bd4a659,signoff,0.379,0.000,0.008,,0,520646,,"whole run with 
 R25b,sunfish_trk,1,bd4a659,signoff,0.376,0.000,0.077,,,517840,,"fd6c43e (synchronizer stages side by side, delay cell kept): run of record, all but drc: SIGNOFF FAIL on antenna alone (net3747 Metal2 204.48 against 200), 28 passed; reverted in ff97158"
 R25c,sunfish_trk,1,bd4a659,signoff,0.379,0.000,0.008,,,520646,,"ff97158 (R25a's layout rebuilt): run of record, all but drc, --record: SIGNOFF PARTIAL, all 29 run passed, figures equal to R25a's; own checks pass"
 R26,sunfish_trk,1,bd4a659,signoff,,,,,0,,,"release 1.2's GDS (59aeda2 clone), --only drc without --release: the kit's extra rules completed, PASS (2694 s); 32 M3.d markers inside the tile black boxes, not counted (sign-off's flattened copy lacks the tiles' via cells' Metal3)"
+R27,trk_tile,1,bd4a659,signoff,0.735,0.000,0.039,,0,393892,14780,"release 1.2.1 from a clean clone of c44ec03 (--release): SIGNOFF PASS, 29 passed; GDS equal to release 1.2's"
+R27,sunfish_trk,1,bd4a659,signoff,0.379,0.000,0.008,,0,520646,28152,"release 1.2.1 (--release): SIGNOFF PASS, 31 passed, DRC with density, record passed; GDS equal to R25's; own checks pass; make handoff manifest names c44ec03, clean tree"
