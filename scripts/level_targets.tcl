@@ -155,8 +155,7 @@ if {$level eq "sunfish_trk"} {
     # Buffers that repair put on the reset trees, below the release register
     source flow/lib/report.tcl
     source flow/$level/setup.tcl
-    set found [reset_repair_buffers [lindex $::reset_sync_stages end] {reset_tree tile_reset}]
-    set on_reset [lsearch -all -inline -not -index 4 $found branch]
+    lassign [reset_tree_repairs] found on_reset
     dict set figures reset_repair_buffers [llength $on_reset]
     dict set figures reset_repair_names [lrange [lmap entry $on_reset { lindex $entry 0 }] 0 9]
 }

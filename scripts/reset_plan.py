@@ -141,12 +141,12 @@ class Grid:
                 return cells
         return None
 
-    def way(self, a, b):
-        """Shortest way from free cell a to free cell b through free cells."""
-        cells = self.straight(a, b)
-        if cells is not None:
-            return cells, False
-        parent = {a: a}
+    def search(self, a, b=None):
+        """Breadth-first search through free cells from free cell a, to b or
+        to every cell that a reaches: each reached cell's parent (a's is
+        None) and its steps from a."""
+        parent = {a: None}
+        steps = {a: 0}
         queue = deque([a])
         while queue:
             c = queue.popleft()
@@ -155,7 +155,16 @@ class Grid:
             for n in self.neighbours(c):
                 if self.free[n] and n not in parent:
                     parent[n] = c
+                    steps[n] = steps[c] + 1
                     queue.append(n)
+        return parent, steps
+
+    def way(self, a, b):
+        """Shortest way from free cell a to free cell b through free cells."""
+        cells = self.straight(a, b)
+        if cells is not None:
+            return cells, False
+        parent, _ = self.search(a, b)
         if b not in parent:
             x, y = self.centre(b)
             raise SystemExit(f"reset_plan: no way through the free rows to ({x:.1f}, {y:.1f})")
@@ -260,16 +269,7 @@ class Planner:
         the child's cell where the wire that one buffer would drive passes
         REACH um or FANOUT loads. Returns the pins that (x, y) drives."""
         g = self.grid
-        parent = {cell: None}
-        dist = {cell: 0}
-        queue = deque([cell])
-        while queue:
-            c = queue.popleft()
-            for n in g.neighbours(c):
-                if g.free[n] and n not in parent:
-                    parent[n] = c
-                    dist[n] = dist[c] + 1
-                    queue.append(n)
+        parent, dist = g.search(cell)
         at = {}
         kids = {}
         used = {cell}

@@ -172,11 +172,18 @@ proc reset_repair_buffers {register prefixes} {
     return $found
 }
 
+# Repair's buffers behind the release register of the top (reset_sync_stages),
+# the trees' own buffers aside: all of them, and those on the reset trees
+# (the entries not on a branch that reaches no reset pin)
+proc reset_tree_repairs {} {
+    set found [reset_repair_buffers [lindex $::reset_sync_stages end] {reset_tree tile_reset}]
+    list $found [lsearch -all -inline -not -index 4 $found branch]
+}
+
 # Count of repair's buffers on the release net's trees, written to
 # NAME.reset.rpt with one line for each, and printed
 proc report_reset_buffers {name} {
-    set found [reset_repair_buffers [lindex $::reset_sync_stages end] {reset_tree tile_reset}]
-    set on_reset [lsearch -all -inline -not -index 4 $found branch]
+    lassign [reset_tree_repairs] found on_reset
     set channel [open $::out/$name.reset.rpt w]
     puts $channel "repair buffers on the reset trees: [llength $on_reset]"
     puts $channel "repair buffers on branches of the release register's output that reach no reset pin: [expr {[llength $found] - [llength $on_reset]}]"
