@@ -34,13 +34,20 @@ INC_sunfish_trk ?= $(call design_key,sunfish_trk,inc)
 TILE_VIEWS := $(B)/trk_tile/views
 BLACKBOXES_sunfish_trk := trk_tile
 MACRO_LEFS_sunfish_trk := $(SRAM_LEFS) $(TILE_VIEWS)/trk_tile.lef
+# The layout stages read a copy of each SRAM's LEF with every input's gate area
+# on its pin's own layer: the kit puts a few address inputs' gate area one layer
+# above their Metal2 pins, which the router's antenna check then leaves out and
+# sign-off's counts (R25)
+LAYOUT_SRAM_LEFS := $(foreach m,$(SRAMS),$(B)/sram_views/$(m).lef)
+LAYOUT_LEFS_trk_tile := $(MACRO_LEFS_trk_tile)
+LAYOUT_LEFS_sunfish_trk := $(LAYOUT_SRAM_LEFS) $(TILE_VIEWS)/trk_tile.lef
 MACRO_SLOW_LIBS_sunfish_trk := $(SRAM_SLOW_LIBS) $(TILE_VIEWS)/trk_tile_slow.lib
 MACRO_FAST_LIBS_sunfish_trk := $(SRAM_FAST_LIBS) $(TILE_VIEWS)/trk_tile_fast.lib
 # Every layout stage times against the macros' views, so their content is one
 # of each stage's inputs
 # The top's placement plans its reset trees with a script of its own
 PLACE_FILES_sunfish_trk := flow/sunfish_trk/reset_tree.tcl scripts/reset_plan.py
-MACRO_VIEWS_sunfish_trk := $(MACRO_LEFS_sunfish_trk) $(MACRO_SLOW_LIBS_sunfish_trk) $(MACRO_FAST_LIBS_sunfish_trk)
+MACRO_VIEWS_sunfish_trk := $(LAYOUT_LEFS_sunfish_trk) $(MACRO_SLOW_LIBS_sunfish_trk) $(MACRO_FAST_LIBS_sunfish_trk)
 
 # Sign-off's RC at each corner: the nominal extraction's capacitance times this
 corner_cap_slow := 1.12
@@ -65,7 +72,7 @@ endef
 
 pnr_env = FLOW_LEVEL=$(1) FLOW_OUT=$(B)/$(1) FLOW_NETLIST=$(B)/$(1)/synth.v FLOW_SDC=constraints/$(1).func.sdc \
 	FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEF=$(CELL_LEF) FLOW_SLOW_LIB=$(SLOW_LIB) FLOW_FAST_LIB=$(FAST_LIB) \
-	FLOW_MACRO_LEFS="$(MACRO_LEFS_$(1))" FLOW_MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS_$(1))" \
+	FLOW_MACRO_LEFS="$(LAYOUT_LEFS_$(1))" FLOW_MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS_$(1))" \
 	FLOW_MACRO_FAST_LIBS="$(MACRO_FAST_LIBS_$(1))" FLOW_PYTHON=$(PYTHON) FLOW_CORNER_SPEF=scripts/corner_spef.py FLOW_RESET_PLAN=scripts/reset_plan.py \
 	FLOW_CORNER_CAP_SLOW=$(corner_cap_slow) FLOW_CORNER_CAP_FAST=$(corner_cap_fast)
 
@@ -133,6 +140,11 @@ $(eval $(call level_rules,sunfish_trk))
 
 # The top's netlist and floorplan wait for the tile's views
 $(B)/sunfish_trk/synth.stamp $(B)/sunfish_trk/floorplan.stamp: $(TILE_VIEWS)/trk_tile.lef $(TILE_VIEWS)/trk_tile_slow.lib $(TILE_VIEWS)/trk_tile_fast.lib
+$(B)/sunfish_trk/floorplan.stamp: $(LAYOUT_SRAM_LEFS)
+
+$(B)/sram_views/%.lef: $(KIT)/sg13g2_sram/lef/%.lef scripts/sram_antenna_lef.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/sram_antenna_lef.py $< $@
 
 # Hand-off files of a level, from its last routed stage: database, DEF, netlist,
 # SDC and SPEF, then the GDS with every cell's own layout merged in
@@ -179,7 +191,7 @@ $(B)/$(1)/final.gds: $(B)/$(1)/fill.stamp
 
 
 $(B)/$(1)/views/lef.stamp: $(B)/$(1)/final.def FORCE
-	$$(call stamp,$(B)/$(1)/final.def flow/run_abstract.tcl flow/lib/read.tcl flow/lib/route.tcl $(TECH_LEF) $(CELL_LEF) $$(MACRO_LEFS_$(1)))
+	$$(call stamp,$(B)/$(1)/final.def flow/run_abstract.tcl flow/lib/read.tcl flow/lib/route.tcl $(TECH_LEF) $(CELL_LEF) $$(LAYOUT_LEFS_$(1)))
 
 $(B)/$(1)/views/$(1).lef: $(B)/$(1)/views/lef.stamp
 	@mkdir -p $$(@D)
