@@ -125,6 +125,19 @@ set_max_transition $place_max_slew [current_design]
 # 70% in one build, 64% in another): placement that swells cells where the
 # global routes crowd took its mean use from 49.9% to 44.6% (R25).
 global_placement -density $place_density -timing_driven -routability_driven
+
+# The reset synchronizer's stages stand side by side. Timing placed the last
+# stage beside the release gate, whose trees it drives, and left the first,
+# which only the port's reset and the scan chain reach, some 830 um away
+# (R23, R25); the first stage now stands beside the last, and the legalizer
+# finds it a free site there.
+set sync_last [[ord::get_db_block] findInst [lindex $reset_sync_stages end]]
+foreach name [lrange $reset_sync_stages 0 end-1] {
+    set stage [[ord::get_db_block] findInst $name]
+    set box [$sync_last getBBox]
+    $stage setLocation [expr {[$box xMin] - [[$stage getMaster] getWidth]}] [$box yMin]
+    set sync_last $stage
+}
 unset_dont_touch [get_nets [list [$release_net getName] [$tile_reset_net getName]]]
 unset_dont_touch [get_cells [$tile_reset_inst getName]]
 build_reset_trees $release_net $tile_reset_inst $release_gate

@@ -29,6 +29,10 @@ foreach iterm $stages {
 set box [[[lindex $stages 0] getInst] getBBox]
 $delay setLocation [$box xMin] [$box yMin]
 $delay setPlacementStatus PLACED
+# Setup repair resized the delay cell to a buffer_1 in every build up to R25,
+# which left 7.8 ps of removal slack in shift at the fast corner (R25): it is
+# kept from repair
+set_dont_touch [get_cells reset_sync_delay]
 
 repair_timing -setup -setup_margin $eco_setup_margin
 # Setup repair can move the first load of a net further away: in one run it
