@@ -84,8 +84,10 @@ def pieces(free, low, high, space, pitch, across=None):
         for y in range(die.bottom + um(high), die.top, um(pitch)):
             slits.insert(pya.Box(die.left, y, die.right, y + gap))
     found = (free - slits).sized(-um(low / 2)).sized(um(low / 2))
-    # The opening can leave a notch or a neck under the fill space: drop those pieces
-    faults = found.width_check(um(low)).polygons() + found.space_check(um(space)).polygons()
+    # The opening can leave a notch or a neck under the fill space: drop those pieces.
+    # A neck between two inner corners gives an edge pair of two points, whose
+    # polygon has no area and touches nothing, so each marker is grown by 1 dbu.
+    faults = found.width_check(um(low)).polygons(1) + found.space_check(um(space)).polygons(1)
     return found.not_interacting(faults).with_bbox_max(0, um(high) + 1)
 
 
