@@ -104,3 +104,7 @@ R25c,sunfish_trk,1,bd4a659,signoff,0.379,0.000,0.008,,,520646,,"ff97158 (R25a's 
 R26,sunfish_trk,1,bd4a659,signoff,,,,,0,,,"release 1.2's GDS (59aeda2 clone), --only drc without --release: the kit's extra rules completed, PASS (2694 s); 32 M3.d markers inside the tile black boxes, not counted (sign-off's flattened copy lacks the tiles' via cells' Metal3)"
 R27,trk_tile,1,bd4a659,signoff,0.735,0.000,0.039,,0,393892,14780,"release 1.2.1 from a clean clone of c44ec03 (--release): SIGNOFF PASS, 29 passed; GDS equal to release 1.2's"
 R27,sunfish_trk,1,bd4a659,signoff,0.379,0.000,0.008,,0,520646,28152,"release 1.2.1 (--release): SIGNOFF PASS, 31 passed, DRC with density, record passed; GDS equal to R25's; own checks pass; make handoff manifest names c44ec03, clean tree"
+R28,sunfish_trk,1,bd4a659,place,-0.658,-1.094,-0.494,,,5097117,29905,"SRAM LEF copy with gate areas on the pins' layer (17baca1), synchronizer stages side by side and delay cell kept (7af4558); 0 repair buffers on the reset trees"
+R28,sunfish_trk,1,bd4a659,grt,0.667,0.000,0.081,8,,5065971,28093,"0 repair buffers on the reset trees or the scan branch; track use pass, word select Metal5 64.2%"
+R28,sunfish_trk,1,bd4a659,route_eco,0.352,0.000,0.071,,0,5066158,28120,"0 router and antenna violations; 19 diodes at the antenna repair (R25: 14); delay cell still dlygate4sd3_1"
+R28a,sunfish_trk,1,bd4a659,signoff,0.376,0.000,0.077,,1,517841,,"whole run with --record, not --release: SIGNOFF FAIL on drc alone (one Metal2 fill piece with a 0.9999 um neck, M2Fil.a1), 29 passed; worst removal 0.077 ns (shift, fast, ring_rst_n); own checks pass"

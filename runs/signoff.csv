@@ -1,18 +1,18 @@
 name,figure,value
 sunfish_trk,bench_loop_close_cycles,34
-sunfish_trk,cell_area_um2,520646
+sunfish_trk,cell_area_um2,517841
 sunfish_trk,core_area_um2,6.8355e+06
 sunfish_trk,die_area_um2,6.90492e+06
 sunfish_trk,excepted_endpoints,232
 sunfish_trk,exceptions,16
-sunfish_trk,hold_slack_ns,0.007796
+sunfish_trk,hold_slack_ns,0.077178
 sunfish_trk,max_delays_ns,67.352
 sunfish_trk,period_ns,7.352
-sunfish_trk,power_mw,268.795
-sunfish_trk,setup_slack_ns,0.378504
+sunfish_trk,power_mw,267.005
+sunfish_trk,setup_slack_ns,0.375742
 sunfish_trk,synth_cells,20553
 sunfish_trk,timed_endpoints,26770
-sunfish_trk,wire_length_um,2.87497e+06
+sunfish_trk,wire_length_um,2.87474e+06
 trk_tile,bench_loop_close_cycles,34
 trk_tile,cell_area_um2,393892
 trk_tile,core_area_um2,605551
