@@ -140,3 +140,21 @@ Each tile input but the clock has an antenna diode beside its pin, since
 the tile's own antenna check cannot see the top's wires: without them a
 stricter reading of the kit's antenna deck found 16 gates over the limit in
 the block (R22), with them none (R23).
+
+The two stages of the ``clk`` reset synchronizer stand side by side. Timing
+placed the last stage beside the release gate, whose trees it drives, and
+left the first, which only the port's reset and the scan chain reach, some
+830 um away, so the flow places the first beside the last after global
+placement. The routed ECO puts a delay cell (``dlygate4sd3_1``) before the
+stages' reset pins, because in scan shift ``rst_n`` is timed as data and
+missed removal at the fast corner by 0.06 ns without it. The cell is kept
+from repair, which had resized it to a buffer in every build up to R25.
+The worst removal of scan shift is then 0.077 ns (R28), against 0.008 ns.
+
+The layout reads a copy of each SRAM's LEF in which the gate area of every
+input stands on its pin's own layer. The kit gives address inputs 2 and 3
+their gate area on Metal3, above their Metal2 pins, and the router's antenna
+check then leaves a long Metal2 wire to such a pin alone, while sign-off's
+check counts it. One Metal2 wire between two code SRAMs passed the flow and
+failed sign-off at a ratio of 204.48 against 200 (R25); with the copy, the
+flow's repair sees it (R28).

@@ -148,8 +148,18 @@ byte for byte as before. Every other figure of R28a stands, since fill
 changes neither timing nor the netlist; its record is the one in
 ``runs/signoff.csv``.
 
-R28b, DRC alone on the filled again GDS (``--only drc``, the kit's extra
-rules included): see below.
+R28b, DRC alone on the GDS filled again (``signoff run
+signoff/sunfish_trk.toml --only drc``, not ``--release``, so the kit's extra
+rules ran too), on ``fb4171c``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3144 s
+         (ran 862 KLayout rules, density; 0 shapes of the database are missing from the GDS)
+   SIGNOFF PARTIAL sunfish_trk (not signed off): 1 passed; not run: ...
+
+The stricter copy of the kit's antenna deck ran on R28a's GDS, whose wires and cells the refill did
+not change, in 29 minutes: no marker.
 
 Before and after
 ----------------

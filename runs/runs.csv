@@ -108,3 +108,6 @@ R28,sunfish_trk,1,bd4a659,place,-0.658,-1.094,-0.494,,,5097117,29905,"SRAM LEF c
 R28,sunfish_trk,1,bd4a659,grt,0.667,0.000,0.081,8,,5065971,28093,"0 repair buffers on the reset trees or the scan branch; track use pass, word select Metal5 64.2%"
 R28,sunfish_trk,1,bd4a659,route_eco,0.352,0.000,0.071,,0,5066158,28120,"0 router and antenna violations; 19 diodes at the antenna repair (R25: 14); delay cell still dlygate4sd3_1"
 R28a,sunfish_trk,1,bd4a659,signoff,0.376,0.000,0.077,,1,517841,,"whole run with --record, not --release: SIGNOFF FAIL on drc alone (one Metal2 fill piece with a 0.9999 um neck, M2Fil.a1), 29 passed; worst removal 0.077 ns (shift, fast, ring_rst_n); own checks pass"
+R28b,sunfish_trk,1,bd4a659,signoff,,,,,0,,,"fb4171c (fill drops pieces with a neck): --only drc without --release, the kit's extra rules included (862 rules, density): PASS (3144 s)"
+R29,trk_tile,1,bd4a659,signoff,0.735,0.000,0.039,,0,393892,14780,"release 1.2.2 from a clean clone of a9c5b8f (--release): SIGNOFF PASS, 29 passed; GDS equal to release 1.2's"
+R29,sunfish_trk,1,bd4a659,signoff,0.376,0.000,0.077,,0,517841,28120,"release 1.2.2 (--release): SIGNOFF PASS, 31 passed, DRC with density, record passed; GDS equal to R28's after the refill; own checks pass"
