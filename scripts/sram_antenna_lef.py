@@ -20,7 +20,7 @@ GATE_AREA = re.compile(r"^(\s*ANTENNAGATEAREA\s+[0-9.eE+-]+\s+LAYER\s+)(\S+)(\s*
 
 
 def pin_layers(lines):
-    """Lowest port layer of each pin, by the order of the technology's names."""
+    """Port layers of each pin, in the order the LEF gives them."""
     layers = {}
     pin = None
     in_port = False
