@@ -380,10 +380,49 @@ that the engine closes channels. ``meas_last`` is high on word 3.
    * - 3
      - [63:40], [39:16]
      - ``P.I``, ``P.Q`` of the dump
+   * - 3
+     - [15:0]
+     - record number (release 1.3 on; release 1.2.2 reads 0 here)
 
 Bits not listed are 0. The buffer holds 256 words. The engine writes a
 record only when four words are free. Otherwise it drops the whole record,
 counts it in ``MEAS_DROPS``, and tracking goes on unchanged.
+
+Record number
+~~~~~~~~~~~~~
+
+Word 3 bits [15:0] carry the number of records that the engine closed before
+this one since ``rst_n`` was last released, modulo 65,536, dropped records
+included. The first record after reset carries 0.
+
+- A record is closed where the engine decides to write or to drop it, once
+  for each closure. A visit that closes nothing numbers nothing: a visit of a
+  stopped channel, a visit without a dump, and a visit that applies a channel
+  command.
+- The number advances at the record's last step, whether the record was
+  written or dropped, and word 3 carries the number from before the advance.
+  The number is reset by ``rst_n`` with every other ``clk`` register.
+- Between two delivered records numbered ``a`` and ``b``, with no release of
+  ``rst_n`` between them, ``(b - a - 1) mod 65536`` records were dropped,
+  and ``MEAS_DROPS`` advanced by the same amount modulo 65,536.
+- A reset in mid-traffic loses the buffered words, and the next record is
+  numbered 0. Software that sees a number at or below the last one it took
+  cannot tell a reset from 65,535 drops or fewer by the numbers alone; it
+  knows of its own resets, and ``MEAS_DROPS`` also returns to 0 at a reset.
+- A run of 65,536 drops, or any multiple of it, leaves no gap in the numbers
+  and no step in ``MEAS_DROPS``. That takes a stall of ``meas_ready`` of at
+  least 0.33 s at the highest record rate of 24 channels (one record in 682
+  cycles), and of about 2.7 s with 1 ms integrations.
+
+For example, three records delivered after reset carry 0, 1 and 2. The
+processor then holds ``meas_ready`` low. The buffer takes records 3 to 66
+(64 records, 256 words), and the engine drops the next five closures, which
+carry the numbers 67 to 71 and advance ``MEAS_DROPS`` by 5. Once
+``meas_ready`` is high again and the buffer has room, the next record that
+the engine writes carries 72. The processor receives 3 to 66 in order, then
+72: 72 - 66 - 1 = 5 records were dropped, the step of ``MEAS_DROPS``.
+
+No port, register, timing or ring address changes with the record number.
 
 Register ring
 -------------
@@ -691,8 +730,13 @@ Where requests meet
        engine reads each dump about a round after it was taken, so the two
        cannot meet in operation.
    * - A measurement record and a full FIFO
-     - The record is dropped whole and counted. Records already buffered are
-       delivered.
+     - The record is dropped whole and counted, and its number is used:
+       the next record carries the number after it. Records already
+       buffered are delivered.
+   * - A record's closure and the release of ``rst_n``
+     - The record number is reset with the engine, so a closure can never
+       straddle a reset: the first record closed after the release carries
+       0, in the first round of the engine after reset.
    * - An access in flight and either reset
      - See Resets and the ring.
 
@@ -705,8 +749,8 @@ at least 82.06 ns. The whole ``clk`` domain, tiles included, leaves reset in the
 same cycle.
 
 After ``rst_n``: every channel is stopped, the engine starts a new round at
-channel 0, the measurement buffer is empty, the sample index restarts at 0,
-and every register takes its reset value. The code SRAMs keep their contents,
+channel 0, the measurement buffer is empty, the record number and the sample
+index restart at 0, and every register takes its reset value. The code SRAMs keep their contents,
 and the loop SRAM is ignored until each channel is started again. The ring
 node keeps running and answers retry until the ``clk`` side is out of reset.
 

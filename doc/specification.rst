@@ -125,6 +125,20 @@ given in the engine's source. ``LOOP_CLOSE_MAX`` measures the longest
 closure in hardware, and the testbench's workload prints it as
 ``FIGURE loop_close_cycles``.
 
+Every record that the engine closes, written or dropped, takes the next
+value of a 16-bit record number, which word 3 of the record carries in bits
+[15:0] (release 1.3 on; release 1.2.2 reads 0 there). The number is reset by
+``rst_n``, so between two delivered records with no reset between them the
+gap in their numbers, less one, is the number of records dropped between
+them, modulo 65,536, and equals the step of ``MEAS_DROPS``. For example,
+records numbered 66 and 72 delivered one after the other mean that the
+five records 67 to 71 were dropped while the buffer was full. The counter
+advances at the record's last step, in which word 3 is formed, so word 3
+carries the number from before the advance and the first record after reset
+carries 0. The interface document gives the rule in full (Measurement port,
+Record number). Release 1.3 adds it as a functional change on the routed
+block of release 1.2.2 (Implementation notes, "Release 1.3").
+
 The double estimator tracks the subcarrier phase and the code phase with
 independent NCOs. The subcarrier estimate is precise but ambiguous by one
 subcarrier cycle (one chip for BOC(1,1)), and the code estimate is coarse but
