@@ -1,0 +1,122 @@
+# Release 1.3: the record number, as a functional ECO on the routed top of
+# release 1.2.2. The RTL, model and bench of release 1.2.2 stay as they are; the
+# ECO's patches are applied to a copy of them, from which everything of the
+# ECO is built.
+
+ECO_RN := eco/record_number
+ECO_RN_SRC := build/eco/record_number
+# Applied in this order, each with patch -p1 in the copy's root
+ECO_RN_PATCHES := $(wildcard $(addprefix $(ECO_RN)/,rtl.patch model.patch tb.patch))
+ECO_RN_BASE := $(sort $(shell find rtl model tb -type f))
+
+.PHONY: eco-source
+
+# The copy is made again when a source or a patch changes; a patch that does
+# not apply cleanly stops the build
+$(ECO_RN_SRC)/source.stamp: FORCE
+	$(call stamp,$(ECO_RN_BASE) $(ECO_RN_PATCHES))
+
+$(ECO_RN_SRC)/source.done: $(ECO_RN_SRC)/source.stamp
+	rm -rf $(ECO_RN_SRC)/rtl $(ECO_RN_SRC)/model $(ECO_RN_SRC)/tb
+	cp -r rtl model tb $(ECO_RN_SRC)/
+	@for file in $(ECO_RN_PATCHES); do \
+		echo "applying $$file"; \
+		patch -p1 --forward --batch --no-backup-if-mismatch -d $(ECO_RN_SRC) < $$file || exit 1; \
+	done
+	@! find $(ECO_RN_SRC) -name '*.rej' -o -name '*.orig' | grep . || { echo "a patch left rejects"; exit 1; }
+	@touch $@
+
+eco-source: $(ECO_RN_SRC)/source.done
+
+# Synthesis of the patched RTL with the project's script and settings; this
+# netlist is the ECO's synthesized netlist for sign-off
+ECO_RN_OUT := $(B)/sunfish_trk_record_number
+ECO_RN_RTL = $(addprefix $(ECO_RN_SRC)/,$(RTL_sunfish_trk))
+
+$(ECO_RN_OUT)/synth.stamp: $(ECO_RN_SRC)/source.done $(TILE_VIEWS)/trk_tile.lef $(TILE_VIEWS)/trk_tile_slow.lib FORCE
+	$(call stamp,$(ECO_RN_SRC)/source.stamp tools/synth.tcl constraints/sunfish_trk.func.sdc $(MACRO_SLOW_LIBS_sunfish_trk),$(BLACKBOXES_sunfish_trk) $(DEFINES))
+
+$(ECO_RN_OUT)/synth.v: INC_sunfish_trk := $(ECO_RN_SRC)/rtl
+$(ECO_RN_OUT)/synth.v: $(ECO_RN_OUT)/synth.stamp
+	$(call run_synth,sunfish_trk,$(ECO_RN_OUT),$(ECO_RN_RTL),constraints/sunfish_trk.func.sdc)
+	@grep -h "FLOW-040" $(ECO_RN_OUT)/synth.log
+
+.PHONY: eco-synth
+eco-synth: $(ECO_RN_OUT)/synth.v
+
+# The ECO starts from the routed top of release 1.2.2 as make rebuilds it, and
+# only if that database's GDS is the one signed off in release 1.2.2
+ECO_RN_START := $(B)/sunfish_trk
+ECO_RN_START_SUM := $(ECO_RN)/start.sha256
+eco_start_check = $(PYTHON) scripts/check_sha256.py $(1) $(ECO_RN_START_SUM) sunfish_trk.gds
+
+$(ECO_RN_OUT)/start.checked: $(ECO_RN_START)/final.gds $(ECO_RN_START_SUM) scripts/check_sha256.py
+	@mkdir -p $(@D)
+	$(call eco_start_check,$<)
+	@touch $@
+
+# The check must fail on another GDS: the tile's
+.PHONY: eco-start-selftest
+eco-start-selftest: $(B)/trk_tile/final.gds
+	@if $(call eco_start_check,$<); then echo "the start check passed a wrong GDS"; exit 1; \
+	else echo "the start check failed the wrong GDS, as it must"; fi
+
+# The plan: changed endpoints and the cones that the database takes
+ECO_RN_LIBS := $(SLOW_LIB) $(MACRO_SLOW_LIBS_sunfish_trk)
+
+$(ECO_RN_OUT)/plan.tcl: $(B)/sunfish_trk/synth.v $(ECO_RN_OUT)/synth.v scripts/eco_cones.py scripts/netlist.py $(ECO_RN_LIBS)
+	$(PYTHON) scripts/eco_cones.py --old $(B)/sunfish_trk/synth.v --new $(ECO_RN_OUT)/synth.v \
+		--lib $(ECO_RN_LIBS) --out $@ --report $(ECO_RN_OUT)/cones.rpt
+
+# The ECO stage on the routed database: cones, sweep, places, clock, reset and
+# scan of the new flops, repair of the touched paths, fill and routing
+eco_rn_env = $(call pnr_env,sunfish_trk) FLOW_OUT=$(ECO_RN_OUT) FLOW_ECO_PLAN=$(ECO_RN_OUT)/plan.tcl \
+	FLOW_ECO_START=$(ECO_RN_START)/final.odb FLOW_ECO_START_SPEF=$(ECO_RN_START)/final.spef
+
+$(ECO_RN_OUT)/eco.stamp: $(ECO_RN_OUT)/start.checked $(ECO_RN_OUT)/plan.tcl FORCE
+	$(call stamp,$(ECO_RN_START)/final.odb $(ECO_RN_START)/final.spef $(ECO_RN_OUT)/plan.tcl flow/run_eco_function.tcl flow/eco/function.tcl \
+		$(FLOW_LIB) flow/sunfish_trk/setup.tcl flow/sunfish_trk/function_eco.tcl scripts/corner_spef.py $(MACRO_VIEWS_sunfish_trk),$(corner_cap_slow) $(corner_cap_fast))
+
+$(ECO_RN_OUT)/eco.odb: $(ECO_RN_OUT)/eco.stamp
+	$(eco_rn_env) $(call run_pnr,flow/run_eco_function.tcl,$(ECO_RN_OUT)/eco.log)
+	@cat $(ECO_RN_OUT)/eco.figures.tcl
+
+.PHONY: eco-top-record-number
+eco-top-record-number: $(ECO_RN_OUT)/eco.odb
+
+# Hand-off files of the changed block, as for the top: database, DEF, netlist,
+# SDC and SPEF, then the GDS with every cell's own layout merged in and filled
+$(ECO_RN_OUT)/final.stamp: $(ECO_RN_OUT)/eco.odb FORCE
+	$(call stamp,$(ECO_RN_OUT)/eco.odb flow/run_final.tcl flow/lib/read.tcl flow/lib/route.tcl constraints/sunfish_trk.func.sdc)
+
+$(ECO_RN_OUT)/final.def $(ECO_RN_OUT)/final.odb $(ECO_RN_OUT)/final.v $(ECO_RN_OUT)/final.sdc $(ECO_RN_OUT)/final.spef &: $(ECO_RN_OUT)/final.stamp
+	$(eco_rn_env) FLOW_STAGE=eco $(call run_pnr,flow/run_final.tcl,$(ECO_RN_OUT)/final.log)
+
+$(ECO_RN_OUT)/merged.stamp: $(ECO_RN_OUT)/final.def $(GDS_sunfish_trk) FORCE
+	$(call stamp,$(ECO_RN_OUT)/final.def flow/merge_gds.py $(GDS_sunfish_trk) $(PLATFORM)/sg13g2.lyt $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_sunfish_trk))
+
+$(ECO_RN_OUT)/merged.gds: $(ECO_RN_OUT)/merged.stamp
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(ECO_RN_OUT)/final.def -rd lyt=$(PLATFORM)/sg13g2.lyt \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_sunfish_trk)" -rd gds="$(GDS_sunfish_trk)" -rd out=$@ \
+		> $(ECO_RN_OUT)/gds.log 2>&1 || (tail -n 20 $(ECO_RN_OUT)/gds.log; exit 1)
+	@tail -n 1 $(ECO_RN_OUT)/gds.log
+
+$(ECO_RN_OUT)/fill.stamp: $(ECO_RN_OUT)/merged.gds FORCE
+	$(call stamp,$(ECO_RN_OUT)/merged.gds flow/fill_gds.py,$(FILL_sunfish_trk) / $(FILL_MACROS_sunfish_trk))
+
+$(ECO_RN_OUT)/final.gds: $(ECO_RN_OUT)/fill.stamp
+	klayout -zz -r flow/fill_gds.py -rd gds=$(ECO_RN_OUT)/merged.gds -rd out=$@ -rd layers="$(FILL_sunfish_trk)" \
+		-rd macros="$(FILL_MACROS_sunfish_trk)" -rd straps= \
+		> $(ECO_RN_OUT)/fill.log 2>&1 || (tail -n 20 $(ECO_RN_OUT)/fill.log; exit 1)
+	@grep "^fill:" $(ECO_RN_OUT)/fill.log
+
+$(ECO_RN_OUT)/views/lef.stamp: $(ECO_RN_OUT)/final.def FORCE
+	$(call stamp,$(ECO_RN_OUT)/final.def flow/run_abstract.tcl flow/lib/read.tcl flow/lib/route.tcl $(TECH_LEF) $(CELL_LEF) $(LAYOUT_LEFS_sunfish_trk))
+
+$(ECO_RN_OUT)/views/sunfish_trk.lef: $(ECO_RN_OUT)/views/lef.stamp
+	@mkdir -p $(@D)
+	$(eco_rn_env) FLOW_VIEWS=$(ECO_RN_OUT)/views FLOW_VIEW=lef $(call run_pnr,flow/run_abstract.tcl,$(ECO_RN_OUT)/views/lef.log)
+
+.PHONY: eco-final eco-gds
+eco-final: $(ECO_RN_OUT)/final.def $(ECO_RN_OUT)/views/sunfish_trk.lef
+eco-gds: $(ECO_RN_OUT)/final.gds
