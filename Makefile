@@ -249,7 +249,9 @@ route-eco-top: $(B)/sunfish_trk/route_eco.def
 # top's constraints of each mode, its parasitics at each corner's RC, the figures
 # that the integration notes quote, and a list of the files and their sums
 HANDOFF := build/handoff
-HANDOFF_WORK := $(B)/sunfish_trk/handoff
+# The release's block is the changed block of the record number's ECO
+HANDOFF_TOP := $(B)/sunfish_trk_record_number
+HANDOFF_WORK := $(HANDOFF_TOP)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_FILES := trk_tile.gds trk_tile.lef $(foreach corner,$(HANDOFF_CORNERS),trk_tile_$(corner).lib) \
@@ -263,11 +265,11 @@ $(HANDOFF)/trk_tile.lef: $(TILE_VIEWS)/trk_tile.lef
 	$(handoff_copy)
 $(HANDOFF)/trk_tile_%.lib: $(TILE_VIEWS)/trk_tile_%.lib
 	$(handoff_copy)
-$(HANDOFF)/sunfish_trk.gds: $(B)/sunfish_trk/final.gds
+$(HANDOFF)/sunfish_trk.gds: $(HANDOFF_TOP)/final.gds
 	$(handoff_copy)
-$(HANDOFF)/sunfish_trk.lef: $(B)/sunfish_trk/views/sunfish_trk.lef
+$(HANDOFF)/sunfish_trk.lef: $(HANDOFF_TOP)/views/sunfish_trk.lef
 	$(handoff_copy)
-$(HANDOFF)/sunfish_trk.v: $(B)/sunfish_trk/final.v
+$(HANDOFF)/sunfish_trk.v: $(HANDOFF_TOP)/final.v
 	$(handoff_copy)
 $(HANDOFF)/sunfish_trk.%.sdc: $(HANDOFF_WORK)/sunfish_trk.%.sdc
 	$(handoff_copy)
@@ -279,38 +281,38 @@ $(HANDOFF)/sunfish_trk_%.spef: $(HANDOFF_WORK)/sunfish_trk_%.spef
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sunfish_trk.$(mode).sdc)
 
 # Top's parasitics at sign-off's RC of each corner
-$(HANDOFF_WORK)/sunfish_trk_%.spef: $(B)/sunfish_trk/final.spef scripts/corner_spef.py
+$(HANDOFF_WORK)/sunfish_trk_%.spef: $(HANDOFF_TOP)/final.spef scripts/corner_spef.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/corner_spef.py $< $@ $(corner_cap_$*)
 
 # Constraints of each mode as the timer resolves them on the routed netlist
-$(HANDOFF_WORK)/sunfish_trk.%.sdc: $(B)/sunfish_trk/final.v constraints/sunfish_trk.%.sdc flow/run_mode_sdc.tcl flow/lib/read.tcl $(MACRO_VIEWS_sunfish_trk)
+$(HANDOFF_WORK)/sunfish_trk.%.sdc: $(HANDOFF_TOP)/final.v constraints/sunfish_trk.%.sdc flow/run_mode_sdc.tcl flow/lib/read.tcl $(MACRO_VIEWS_sunfish_trk)
 	@mkdir -p $(@D)
 	$(call pnr_env,sunfish_trk) FLOW_SDC=constraints/sunfish_trk.$*.sdc FLOW_FINAL_NETLIST=$< FLOW_MODE_SDC=$@ \
 		$(call run_pnr,flow/run_mode_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log)
 
 # Clock arrivals at one corner, from the hand-off's own netlist, SDC and SPEF,
 # with the tiles by their Liberty views
-clock_insertion = CHECK_LIBS="$(call corner_libs,$(1)) $(TILE_VIEWS)/trk_tile_$(1).lib" CHECK_NETLIST=$(B)/sunfish_trk/final.v \
+clock_insertion = CHECK_LIBS="$(call corner_libs,$(1)) $(TILE_VIEWS)/trk_tile_$(1).lib" CHECK_NETLIST=$(HANDOFF_TOP)/final.v \
 	CHECK_SDC=$(HANDOFF_WORK)/sunfish_trk.func.sdc CHECK_SPEF=$(2) CHECK_OUT=$(3) $(call run_pnr,scripts/clock_insertion.tcl,$(3).log)
 
-$(HANDOFF_WORK)/insertion_%.arrivals.tsv: $(B)/sunfish_trk/final.v $(HANDOFF_WORK)/sunfish_trk.func.sdc $(HANDOFF_WORK)/sunfish_trk_%.spef \
+$(HANDOFF_WORK)/insertion_%.arrivals.tsv: $(HANDOFF_TOP)/final.v $(HANDOFF_WORK)/sunfish_trk.func.sdc $(HANDOFF_WORK)/sunfish_trk_%.spef \
 		$(TILE_VIEWS)/trk_tile_%.lib scripts/clock_insertion.tcl scripts/clock_arrivals.tcl
 	@rm -f $(HANDOFF_WORK)/insertion_$*.*.tsv
 	$(call clock_insertion,$*,$(HANDOFF_WORK)/sunfish_trk_$*.spef,$(HANDOFF_WORK)/insertion_$*)
 
-$(HANDOFF_WORK)/scan/sunfish_trk.chains.json: $(B)/trk_tile/final.v $(B)/sunfish_trk/final.v scripts/scan_chains.py scripts/netlist.py
+$(HANDOFF_WORK)/scan/sunfish_trk.chains.json: $(B)/trk_tile/final.v $(HANDOFF_TOP)/final.v scripts/scan_chains.py scripts/netlist.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/scan_chains.py --tile $(B)/trk_tile/final.v --top $(B)/sunfish_trk/final.v --out $(@D) \
+	$(PYTHON) scripts/scan_chains.py --tile $(B)/trk_tile/final.v --top $(HANDOFF_TOP)/final.v --out $(@D) \
 		> $(@D)/trace.log || (cat $(@D)/trace.log; exit 1)
 
 handoff_figures = $(PYTHON) scripts/handoff_figures.py --lef $(1) --design designs/sunfish_trk.json \
 	--chains $(HANDOFF_WORK)/scan/sunfish_trk.chains.json --timing $(HANDOFF_WORK)/insertion --corners $(HANDOFF_CORNERS) --out $(2)
 
 $(HANDOFF)/sunfish_trk.figures.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/insertion_$(corner).arrivals.tsv) \
-		$(HANDOFF_WORK)/scan/sunfish_trk.chains.json $(B)/sunfish_trk/views/sunfish_trk.lef designs/sunfish_trk.json scripts/handoff_figures.py
+		$(HANDOFF_WORK)/scan/sunfish_trk.chains.json $(HANDOFF_TOP)/views/sunfish_trk.lef designs/sunfish_trk.json scripts/handoff_figures.py
 	@mkdir -p $(@D)
-	$(call handoff_figures,$(B)/sunfish_trk/views/sunfish_trk.lef,$@)
+	$(call handoff_figures,$(HANDOFF_TOP)/views/sunfish_trk.lef,$@)
 
 # The list is written again when a file, the commit or the working tree changes
 handoff_state = $(shell git rev-parse HEAD) $(shell git status --porcelain | sha256sum)
@@ -423,8 +425,9 @@ congestion-picture: $(B)/sunfish_trk/grt.def
 		$(B)/sunfish_trk/grt.congestion.rpt runs/sunfish_trk_congestion.png
 
 # Every level from its sources to GDS and its hand-off views, sign-off of each,
-# the tile first, then the project's own checks. Every step runs, and the target
-# fails at the end if any of them failed.
+# the tile first, then the project's own checks; then the record number's ECO on
+# the routed top, its sign-off and the own checks of the changed block. Every
+# step runs, and the target fails at the end if any of them failed.
 SIGNOFF_OUT := build/signoff-layout
 SIGNOFF_CORES := 12
 SIGNOFF_FLAGS ?=
@@ -436,6 +439,9 @@ signoff:
 	$(MAKE) gds-top lef-top netlist-top spef-top sdc-top track-use-top || exit 1; \
 	signoff run signoff/sunfish_trk.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sunfish_trk || failed=1; \
 	$(MAKE) own-checks || failed=1; \
+	$(MAKE) eco-final eco-gds || exit 1; \
+	signoff run signoff/sunfish_trk_record_number.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sunfish_trk_record_number || failed=1; \
+	$(MAKE) own-checks-record-number || failed=1; \
 	exit $$failed
 
 # Synthesis and the tile through placement, with its gates, the floorplan check

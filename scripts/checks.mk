@@ -12,11 +12,14 @@ OWN_CHECKS := scan reset flat models targets
 # extraction is nominal; each corner gets its copy with the capacitance of
 # sign-off's RC at that corner (the Makefile's corner_cap_* factors): max at
 # slow, nominal at typical, min at fast.
+# A level's layout folder: the flow's own, or the one that OWN_DIR_LEVEL names,
+# as for the changed block of an ECO
 INPUTS := $(CHECKS)/inputs
+level_dir = $(if $(OWN_DIR_$(1)),$(OWN_DIR_$(1)),$(B)/$(1))
 define own_inputs
-	@if [ -f $(B)/$(1)/final.v ] && [ -f $(B)/$(1)/final.spef ]; then \
-		cp $(B)/$(1)/final.v $(INPUTS)/$(1).v && cp $(B)/$(1)/final.spef $(INPUTS)/$(1).spef && \
-		echo "$(1): routed database of $$(date -r $(B)/$(1)/final.odb '+%F %H:%M'), parasitics extracted" > $(INPUTS)/$(1).source; \
+	@if [ -f $(call level_dir,$(1))/final.v ] && [ -f $(call level_dir,$(1))/final.spef ]; then \
+		cp $(call level_dir,$(1))/final.v $(INPUTS)/$(1).v && cp $(call level_dir,$(1))/final.spef $(INPUTS)/$(1).spef && \
+		echo "$(1): routed database of $$(date -r $(call level_dir,$(1))/final.odb '+%F %H:%M') in $(call level_dir,$(1)), parasitics extracted" > $(INPUTS)/$(1).source; \
 	else \
 		$(call pnr_env,$(1)) CHECK_STAGE=cts CHECK_OUT=$(INPUTS)/$(1) \
 			$(call run_pnr,scripts/write_parasitics.tcl,$(INPUTS)/$(1).log) && \
@@ -128,8 +131,8 @@ own-selftest-models: $(COMPARE)/flat_slow.boundary.tsv
 	scripts/expect_failure.sh models $$? $(CHECKS)/selftest/models.log "slow: .* [1-9][0-9]* over 100 ps"
 
 # Figures of each level's newest database, and of the tile's placement
-newest_stage = $$(if [ -f $(B)/$(1)/final.v ] && [ -f $(B)/$(1)/final.spef ]; then echo final; else echo cts; fi)
-level_targets = @mkdir -p $(TARGETS) && $(call pnr_env,$(1)) CHECK_STAGE=$(2) CHECK_SPEF=$(INPUTS)/$(1).slow.spef \
+newest_stage = $$(if [ -f $(call level_dir,$(1))/final.v ] && [ -f $(call level_dir,$(1))/final.spef ]; then echo final; else echo cts; fi)
+level_targets = @mkdir -p $(TARGETS) && $(call pnr_env,$(1)) FLOW_OUT=$(call level_dir,$(1)) CHECK_STAGE=$(2) CHECK_SPEF=$(INPUTS)/$(1).slow.spef \
 	CHECK_OUT=$(TARGETS)/$(1)_$(3) $(call run_pnr,scripts/level_targets.tcl,$(TARGETS)/$(1)_$(3).log)
 TARGETS := $(CHECKS)/targets
 

@@ -120,3 +120,54 @@ $(ECO_RN_OUT)/views/sunfish_trk.lef: $(ECO_RN_OUT)/views/lef.stamp
 .PHONY: eco-final eco-gds
 eco-final: $(ECO_RN_OUT)/final.def $(ECO_RN_OUT)/views/sunfish_trk.lef
 eco-gds: $(ECO_RN_OUT)/final.gds
+
+# Own checks of the changed block: the top's own checks on its routed files,
+# then the ECO's: fill against the start, the frozen table's exceptions against
+# the cells removed, and the record number's wrap on the ECO's netlist
+ECO_RN_CHECKS := build/checks/record_number
+ECO_RN_OWN := fill except wrap
+eco_fill = $(PYTHON) scripts/eco_fill.py --start $(ECO_RN_START)/final.def --eco $(1) --lef $(CELL_LEF) --result $(2)
+eco_except = $(PYTHON) scripts/eco_except.py --config $(1) --removed $(ECO_RN_OUT)/eco.removed.txt --result $(2)
+
+.PHONY: own-checks-record-number eco-checks eco-checks-selftest $(addprefix eco-own-,$(ECO_RN_OWN))
+
+eco-own-fill:
+	@mkdir -p $(ECO_RN_CHECKS)/fill
+	$(call eco_fill,$(ECO_RN_OUT)/final.def,$(ECO_RN_CHECKS)/fill/result)
+
+eco-own-except:
+	@mkdir -p $(ECO_RN_CHECKS)/except
+	$(call eco_except,signoff/sunfish_trk_record_number.toml,$(ECO_RN_CHECKS)/except/result)
+
+eco-own-wrap:
+	@mkdir -p $(ECO_RN_CHECKS)/wrap
+	$(MAKE) --no-print-directory record-wrap-netlist NETLIST=$(ECO_RN_OUT)/final.v RESULT=$(ECO_RN_CHECKS)/wrap/result
+
+eco-checks:
+	@for check in $(ECO_RN_OWN); do rm -f $(ECO_RN_CHECKS)/$$check/result; \
+		$(MAKE) --no-print-directory eco-own-$$check > $(ECO_RN_CHECKS)/$$check.log 2>&1; done; \
+	for check in $(ECO_RN_OWN); do \
+		if [ -f $(ECO_RN_CHECKS)/$$check/result ]; then cat $(ECO_RN_CHECKS)/$$check/result; \
+		else echo "FAIL $$check did not run, see $(ECO_RN_CHECKS)/$$check.log"; fi; \
+	done | tee $(ECO_RN_CHECKS)/eco_summary.txt; \
+	! grep -qv "^PASS" $(ECO_RN_CHECKS)/eco_summary.txt
+
+own-checks-record-number:
+	@mkdir -p $(ECO_RN_CHECKS)
+	@failed=0; \
+	$(MAKE) --no-print-directory own-checks CHECKS=$(ECO_RN_CHECKS) OWN_DIR_sunfish_trk=$(ECO_RN_OUT) || failed=1; \
+	$(MAKE) --no-print-directory eco-checks || failed=1; \
+	exit $$failed
+
+# Each of the ECO's checks must fail on its bad input: the layout with one
+# fill cell taken out far from the new cells, and a frozen table that lacks
+# one removed cell
+eco-checks-selftest: eco-start-selftest
+	@mkdir -p $(ECO_RN_CHECKS)/selftest
+	@awk '/^    - FILLER_0_0 / { next } { print }' $(ECO_RN_OUT)/final.def > $(ECO_RN_CHECKS)/selftest/fill_gone.def
+	@$(call eco_fill,$(ECO_RN_CHECKS)/selftest/fill_gone.def,$(ECO_RN_CHECKS)/selftest/fill.result) > $(ECO_RN_CHECKS)/selftest/fill.log 2>&1; \
+	scripts/expect_failure.sh eco_fill $$? $(ECO_RN_CHECKS)/selftest/fill.log "fill FILLER_0_0 .* is gone, and no new cell stands on it"
+	@removed=$$(sed -n 2p $(ECO_RN_OUT)/eco.removed.txt | cut -f1); \
+	grep -v "^    \"$$removed\",$$" signoff/sunfish_trk_record_number.toml > $(ECO_RN_CHECKS)/selftest/except.toml; \
+	$(call eco_except,$(ECO_RN_CHECKS)/selftest/except.toml,$(ECO_RN_CHECKS)/selftest/except.result) > $(ECO_RN_CHECKS)/selftest/except.log 2>&1; \
+	scripts/expect_failure.sh eco_except $$? $(ECO_RN_CHECKS)/selftest/except.log "removed, not in frozen.except"
