@@ -88,7 +88,8 @@
       "+test=strobes",
       "+test=resets",
       "+test=limits",
-      "+test=restart"
+      "+test=restart",
+      "+test=records"
     ]
   },
   "macros": [

@@ -5,6 +5,7 @@
 
 ECO_RN := eco/record_number
 ECO_RN_SRC := build/eco/record_number
+include $(ECO_RN)/checks.mk
 # Applied in this order, each with patch -p1 in the copy's root
 ECO_RN_PATCHES := $(wildcard $(addprefix $(ECO_RN)/,rtl.patch model.patch tb.patch))
 ECO_RN_BASE := $(sort $(shell find rtl model tb -type f))
@@ -34,7 +35,7 @@ ECO_RN_OUT := $(B)/sunfish_trk_record_number
 ECO_RN_RTL = $(addprefix $(ECO_RN_SRC)/,$(RTL_sunfish_trk))
 
 $(ECO_RN_OUT)/synth.stamp: $(ECO_RN_SRC)/source.done $(TILE_VIEWS)/trk_tile.lef $(TILE_VIEWS)/trk_tile_slow.lib FORCE
-	$(call stamp,$(ECO_RN_SRC)/source.stamp tools/synth.tcl constraints/sunfish_trk.func.sdc $(MACRO_SLOW_LIBS_sunfish_trk),$(BLACKBOXES_sunfish_trk) $(DEFINES))
+	$(call stamp,$(ECO_RN_RTL) $(ECO_RN_SRC)/rtl/trk_defines.svh tools/synth.tcl constraints/sunfish_trk.func.sdc $(MACRO_SLOW_LIBS_sunfish_trk),$(BLACKBOXES_sunfish_trk) $(DEFINES))
 
 $(ECO_RN_OUT)/synth.v: INC_sunfish_trk := $(ECO_RN_SRC)/rtl
 $(ECO_RN_OUT)/synth.v: $(ECO_RN_OUT)/synth.stamp
@@ -123,9 +124,10 @@ eco-gds: $(ECO_RN_OUT)/final.gds
 
 # Own checks of the changed block: the top's own checks on its routed files,
 # then the ECO's: fill against the start, the frozen table's exceptions against
-# the cells removed, and the record number's wrap on the ECO's netlist
+# the cells removed, and the record number's wrap on the ECO's synthesized and
+# routed netlists
 ECO_RN_CHECKS := build/checks/record_number
-ECO_RN_OWN := fill except wrap
+ECO_RN_OWN := fill except wrap_synth wrap
 eco_fill = $(PYTHON) scripts/eco_fill.py --start $(ECO_RN_START)/final.def --eco $(1) --lef $(CELL_LEF) --result $(2)
 eco_except = $(PYTHON) scripts/eco_except.py --config $(1) --removed $(ECO_RN_OUT)/eco.removed.txt --result $(2)
 
@@ -139,9 +141,14 @@ eco-own-except:
 	@mkdir -p $(ECO_RN_CHECKS)/except
 	$(call eco_except,signoff/sunfish_trk_record_number.toml,$(ECO_RN_CHECKS)/except/result)
 
-eco-own-wrap:
-	@mkdir -p $(ECO_RN_CHECKS)/wrap
-	$(MAKE) --no-print-directory record-wrap-netlist NETLIST=$(ECO_RN_OUT)/final.v RESULT=$(ECO_RN_CHECKS)/wrap/result
+eco_wrap = $(call record_env,$(RECORD_THREADS)) $(PYTHON) $(ECO_RN)/record_wrap.py $(ECO_RN_CHECKS)/$(1) \
+	--deposit $(RECORD_DEPOSIT) --netlist $(2) --tile $(B)/trk_tile/final.v
+
+eco-own-wrap_synth: eco-source
+	$(call eco_wrap,wrap_synth,$(ECO_RN_OUT)/synth.v)
+
+eco-own-wrap: eco-source
+	$(call eco_wrap,wrap,$(ECO_RN_OUT)/final.v)
 
 eco-checks:
 	@for check in $(ECO_RN_OWN); do rm -f $(ECO_RN_CHECKS)/$$check/result; \
@@ -171,3 +178,11 @@ eco-checks-selftest: eco-start-selftest
 	grep -v "^    \"$$removed\",$$" signoff/sunfish_trk_record_number.toml > $(ECO_RN_CHECKS)/selftest/except.toml; \
 	$(call eco_except,$(ECO_RN_CHECKS)/selftest/except.toml,$(ECO_RN_CHECKS)/selftest/except.result) > $(ECO_RN_CHECKS)/selftest/except.log 2>&1; \
 	scripts/expect_failure.sh eco_except $$? $(ECO_RN_CHECKS)/selftest/except.log "removed, not in frozen.except"
+
+# Pictures of the changed block, whole and round its new cells
+.PHONY: eco-pictures
+eco-pictures: $(ECO_RN_OUT)/final.def
+	$(call views_env,sunfish_trk) PICTURE_DEF=$< PICTURE_FILE=runs/sunfish_trk_record_number_final.png PICTURE_WIDTH=900 \
+		$(call run_openroad,scripts/layout_picture.tcl)
+	$(PYTHON) scripts/eco_map.py --start $(ECO_RN_START)/final.def --eco $< --lef $(CELL_LEF) \
+		--out runs/sunfish_trk_record_number_eco.png
