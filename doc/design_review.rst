@@ -243,3 +243,85 @@ Review of the release 1.2 floorplan
        macro's tied inputs on tie cells of their own, kept from repair, and
        the SRAM's read outputs with twice the layers' spacing; sign-off's
        ``electrical`` passes at every corner.
+
+Review of the release 1.3 record number
+---------------------------------------
+
+Release 1.3 adds a record number to word 3 of each measurement record, as a
+functional ECO on the routed block of release 1.2.2. The rows below were
+found in the review of its plan. Release 1.3 has no run record yet, so the
+last column names the bench check, sign-off check or make target meant to
+cover each row, not a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 7 30 36
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R16
+     - Word 3 carried the next record's number. Had the counter advanced at
+       the record's first step, word 3, formed three cycles later, would
+       carry the record's own number plus one, and the first record after
+       reset would carry 1. Gap and wrap tests would still pass on the
+       constant offset.
+     - high
+     - The counter advances at the record's last step, whether the record
+       is written or dropped. Word 3 is formed in that step and carries the
+       value from before the advance.
+     - The ECO's copy of the bench: the first record after reset numbered
+       0, and every record's number against the model, at RTL and on the
+       ECO's netlist (sign-off's ``bench`` and ``gatesim`` of the
+       configuration ``sunfish_trk_record_number``).
+   * - R17
+     - The wrap and the counter's upper bits were out of a bench run's
+       reach. At 24 channels the block closes at most one record in about
+       680 cycles, so 65,536 records take about 45 million cycles (22
+       million to toggle bit 15), too long for RTL, netlist and mutant
+       runs. The wrap would go untested and mutants of the upper carry chain
+       would survive.
+     - medium
+     - The wrap run deposits a value near the wrap on the counter's
+       registers, whose names the netlists keep, and starts the model from
+       it, at RTL and on the netlist alike. The reset runs start from reset.
+     - The wrap run, ``make record-wrap`` at RTL and on the ECO's netlist in
+       the own checks of the changed block. The own mutant run of the new
+       logic, ``make record-mutants``.
+   * - R18
+     - Fill cells broke the frozen comparison and the target on added cells.
+       The routed database is filled, so every new cell displaces fill. An
+       80-cell patch would remove well over a hundred fill cells and add
+       about as many back, so twice the patch's count would be reached
+       before any clock or hold buffer, and each removal would fail the
+       placement comparison.
+     - medium
+     - Fill is taken out only under the new cells, the gaps are filled
+       again, and the target on added cells leaves fill out. Sign-off's
+       frozen comparison leaves fill cells out of its placement comparison
+       and its cell counts, and an exception that names fill fails as
+       matching nothing, so fill is not listed among the exceptions. The
+       project's own check (``scripts/eco_fill.py``) compares the ECO's fill
+       with the start. Every fill cell of the start stands as it stood or
+       lies under a new cell, and every new fill cell lies on sites that
+       fill or a removed cell held at the start.
+     - The changed block's sign-off: ``frozen`` passes with its listed
+       exceptions, and ``goals`` holds the cells added, fill left out, to
+       at most twice the patch's 131 cells. The fill check (``make
+       eco-own-fill``).
+   * - R19
+     - The drop rule failed across a reset and after a long stall. With
+       record 1,000 delivered, ``rst_n`` asserted (the buffered words lost,
+       not counted) and the next record numbered 0, the rule would read
+       64,535 drops where none occurred. 65,536 drops in a stall of 2.7 s
+       show no gap.
+     - low
+     - The rule holds only between two records with no release of
+       ``rst_n`` between them, and ``MEAS_DROPS`` is compared modulo
+       65,536, as the interface document states (Measurement port, Record
+       number).
+     - The ECO's copy of the bench: a reset in mid-traffic, after which the
+       next record is numbered 0 and no drop is inferred, and a stall run in
+       which the gap equals the step of ``MEAS_DROPS``.

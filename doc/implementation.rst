@@ -158,3 +158,38 @@ check then leaves a long Metal2 wire to such a pin alone, while sign-off's
 check counts it. One Metal2 wire between two code SRAMs passed the flow and
 failed sign-off at a ratio of 204.48 against 200 (R25); with the copy, the
 flow's repair sees it (R28).
+
+Release 1.3
+-----------
+
+Release 1.3 numbers the measurement records, and we make the change the way a
+block owner does after hand-off: as a functional ECO on the routed and filled
+top of release 1.2.2. The RTL, bench, model and flow of release 1.2.2 stay as
+they are, so ``make`` still rebuilds its databases bit for bit, and the ECO
+starts only if the rebuilt top's GDS has release 1.2.2's SHA-256. The patches
+of RTL, model and bench stand in ``eco/record_number``, whose notes give the
+steps.
+
+The patch is one 16-bit counter in the loop engine and the low half of word
+3. After synthesis it touches 32 endpoints, the counter's 16 new flops and the
+16 low bits of the measurement buffer's write data register, and their cones
+hold 115 cells besides the flops (R30). We copy those cones into the routed
+database whole, since synthesis names every gate anew, and sweep the 26 cells
+that they leave without a load. Nothing else moves: every standing cell is
+locked while the new ones are legalized, and repair may touch only the new
+cells and the nets that the change touched. Fill is taken out only where a new
+cell needs the sites, and the gaps round the new cells are filled again.
+
+The new flops need a clock, a reset and a scan path from trees that stand.
+Two new leaf buffers carry eight flops each, the library's fanout limit, hung
+from branch nets of the ``clk`` tree that had room for one more load, so the
+insertion delay (2.458 ns) and the register skew (0.442 ns) stay as they were.
+Their resets and scan enables join the nearest leaf nets of the same trees,
+with the same polarity, that have a load to spare. The scan chain of the
+``clk`` domain that passes nearest, chain 13, takes them in the middle, so no
+chain gets a new end, and it grows from 1,410 flops to 1,426.
+
+The stage ran in about 20 s from the routed database to the extracted ECO,
+and the GDS merge and fill took another 7.5 minutes, against 21 minutes for
+release 1.2.2's top from synthesis to GDS (R30). Every figure of release
+1.2.2 stayed within a picosecond: setup +0.376 ns, hold +0.077 ns.

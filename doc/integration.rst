@@ -318,7 +318,12 @@ Software start-up
    command is no longer queued. The result says whether the start was applied
    or refused.
 5. Drain the measurement port. A record is dropped only when 256 words are
-   already waiting, and ``MEAS_DROPS`` counts such records.
+   already waiting, and ``MEAS_DROPS`` counts such records. From release 1.3
+   on, word 3 bits [15:0] number the records, dropped ones included, from 0
+   after each reset. Between two records numbered ``a`` and ``b`` with no
+   reset between them, ``(b - a - 1) mod 65536`` records were dropped, and
+   ``MEAS_DROPS`` advanced by as many modulo 65,536 (the interface document,
+   Measurement port, Record number). Release 1.2.2 reads 0 there.
 
 Scan
 ----
@@ -342,10 +347,14 @@ chains of the routed block (run R29, the hand-off's figures, as in R24) are:
      - 2,274
      - the tiles, two chains a tile (chain ``2n`` and ``2n + 1`` in
        ``u_tile_n``)
-   * - 12 and 13
+   * - 12
      - ``clk``
      - 1,410
      - the top's registers
+   * - 13
+     - ``clk``
+     - 1,426
+     - the top's registers, the record number's 16 flops among them
    * - 14
      - ``clk``
      - 1,409
@@ -355,7 +364,9 @@ chains of the routed block (run R29, the hand-off's figures, as in R24) are:
      - 137
      - the ring node
 
-The 16 chains hold 31,654 flops, every register of the block. A pattern
+The 16 chains hold 31,670 flops, every register of the block. Release
+1.2.2's chain 13 held 1,410 flops and its chains 31,654; the record number's
+ECO put its 16 new flops into chain 13. A pattern
 shifted in on ``scan_in[i]`` appears on ``scan_out[i]`` after as many shift
 clocks as the chain holds flops; ``make own-scan`` shifts a random pattern
 through all 16 chains of the routed netlists.
