@@ -13,6 +13,20 @@ sunfish_trk,setup_slack_ns,0.375742
 sunfish_trk,synth_cells,20553
 sunfish_trk,timed_endpoints,26770
 sunfish_trk,wire_length_um,2.87474e+06
+sunfish_trk_record_number,bench_loop_close_cycles,34
+sunfish_trk_record_number,cell_area_um2,519739
+sunfish_trk_record_number,core_area_um2,6.8355e+06
+sunfish_trk_record_number,die_area_um2,6.90492e+06
+sunfish_trk_record_number,excepted_endpoints,232
+sunfish_trk_record_number,exceptions,16
+sunfish_trk_record_number,hold_slack_ns,0.077178
+sunfish_trk_record_number,max_delays_ns,67.352
+sunfish_trk_record_number,period_ns,7.352
+sunfish_trk_record_number,power_mw,267.118
+sunfish_trk_record_number,setup_slack_ns,0.375741
+sunfish_trk_record_number,synth_cells,20471
+sunfish_trk_record_number,timed_endpoints,26866
+sunfish_trk_record_number,wire_length_um,2.88087e+06
 trk_tile,bench_loop_close_cycles,34
 trk_tile,cell_area_um2,393892
 trk_tile,core_area_um2,605551
