@@ -124,18 +124,42 @@ filler_placement -prefix ECO_FILL_ $fill_cells
 global_connect
 eco_unlock $status
 check_placement -verbose
-eco_write_list $out/eco.fill_removed.txt "cell\tmaster\tx\ty\torient" $removed_fill
 
 detailed_route -output_drc $out/eco.drc.rpt
 check_placement -verbose
 
-# Cells that stand where they stood, and what changed
-set moved {}
-set gone {}
-dict for {name was} $standing {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { lappend gone $name; continue }
+# Antennas of the routed nets. A violation gets diodes on its global route,
+# the diodes take fill sites like the other new cells, and the nets are routed
+# again, at most three rounds.
+set antenna_rounds 0
+while {[set antennas [check_antennas -report_file $out/eco.antenna.rpt]] > 0} {
+    if {[incr antenna_rounds] > 3} { error "eco: $antennas antenna violations after three rounds of repair" }
+    puts "eco: $antennas antenna violations, repair round $antenna_rounds"
+    set before [lsort [lmap inst [$block getInsts] { $inst getName }]]
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    set diodes [lmap inst [$block getInsts] { expr {[lsearch -exact -sorted $before [$inst getName]] < 0 ? $inst : [continue]} }]
+    set status [eco_lock_all]
+    foreach inst $diodes { $inst setPlacementStatus PLACED }
+    set taken [eco_legalize $diodes $eco_fill_margin $eco_fill_rows $eco_fill_rounds]
+    lappend removed_fill {*}[eco_restore_fill $taken $diodes]
+    filler_placement -prefix ECO_FILL_ $fill_cells
+    global_connect
+    eco_unlock $status
+    global_route -start_incremental
+    foreach inst $diodes { foreach iterm [$inst getITerms] { eco_touch [$iterm getNet] } }
+    foreach inst $diodes {
+        set net [[$inst findITerm A] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_iterations $route_congestion_rounds
+    detailed_route -output_drc $out/eco.drc.rpt
+    check_placement -verbose
 }
+puts "eco: no antenna violation after $antenna_rounds rounds of repair"
+eco_write_list $out/eco.fill_removed.txt "cell\tmaster\tx\ty\torient" $removed_fill
+
+# Cells that stand where they stood, and what changed
+set gone [lmap name [dict keys $standing] { expr {[$block findInst $name] eq "NULL" ? $name : [continue]} }]
 set fill_added 0
 set other_added {}
 foreach inst [$block getInsts] {
