@@ -249,9 +249,9 @@ Review of the release 1.3 record number
 
 Release 1.3 adds a record number to word 3 of each measurement record, as a
 functional ECO on the routed block of release 1.2.2. The rows below were
-found in the review of its plan. Release 1.3 has no run record yet, so the
-last column names the bench check, sign-off check or make target meant to
-cover each row, not a run.
+found in the review of its plan. The last column names the bench check,
+sign-off check or make target that covers each row; all of them passed in
+the runs of release 1.3 (R30 to R32).
 
 .. list-table::
    :header-rows: 1

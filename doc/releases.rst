@@ -3,8 +3,9 @@ Sunfish-TRK releases
 
 Sunfish-TRK is built as six identical hardened tiles (``trk_tile``) under a
 top level (``sunfish_trk``), and each release delivers both levels. Every
-release so far was built from the RTL frozen at commit ``bd4a659`` and the
-bench of commit ``9bac1ec``. Its release run built the release commit in a
+release was built from the RTL frozen at commit ``bd4a659`` and the bench of
+commit ``9bac1ec``; release 1.3 adds its change as a functional ECO, with
+patches that make applies to a copy of them. Its release run built the release commit in a
 clean clone with an empty build folder by ``make signoff
 SIGNOFF_FLAGS=--release``, which takes both levels from their sources to
 GDS, runs the whole sign-off of each with the release bars and then the
@@ -26,6 +27,13 @@ signoff``.
      - ``trk_tile``
      - ``sunfish_trk``
      - Own checks
+   * - 1.3
+     - ``7bfab7d``
+     - R32
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 32 checks passed (the changed block); release
+       1.2.2's block, rebuilt, 31
+     - all pass
    * - 1.2.2
      - ``a9c5b8f``
      - R29
@@ -57,15 +65,78 @@ signoff``.
      - SIGNOFF FAIL on ``lvs`` and ``levels``, 28 checks passed
      - all pass
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``7bfab7d``. It numbers the measurement records: word
+3 bits [15:0] carry the number of records that the engine closed since
+``rst_n`` was released, dropped ones included (the interface document,
+Measurement port, Record number). Release 1.2.2 reads 0 there. The change is
+made as a functional ECO on release 1.2.2's routed and filled top
+(``eco/record_number``, the implementation notes' Release 1.3), so release
+1.2.2's RTL, bench, model and flow stay as they are and ``make`` still
+rebuilds release 1.2.2. The tile is release 1.2.2's, byte for byte.
+
+The ECO copies the changed cones of the patched synthesis into the routed
+database: 131 cells of the patch, 16 of them flops, with two new clock leaf
+buffers and two repair buffers, 135 cells in all, and it removes the 26 cells
+left without a load. No other cell moved, fill was taken out only under the
+new cells, and 204 nets were routed again (R30). The new flops joined chain
+13, which holds 1,426 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Release 1.2.2
+     - Release 1.3
+   * - Setup and hold slack, block (slow, fast)
+     - +0.376, +0.077 ns
+     - +0.376, +0.077 ns
+   * - Clock insertion and register skew, block (slow)
+     - 2.458, 0.442 ns
+     - 2.458, 0.442 ns
+   * - Static IR drop, block (worst rail)
+     - 0.664%
+     - 0.664%
+   * - Power on the workload, block (typical corner)
+     - 267.0 mW
+     - 267.1 mW
+   * - Wire length, block
+     - 2,874,738 um
+     - 2,880,868 um
+   * - Placed cells, registers
+     - 28,105, 4,366
+     - 28,214, 4,382
+   * - Scan flops, chain 13
+     - 31,654, 1,410
+     - 31,670, 1,426
+
+Run R32 built the release from a clean clone with an empty build folder.
+``trk_tile`` passed sign-off with 29 checks, release 1.2.2's rebuilt top
+with 31, and the changed block ``sunfish_trk_record_number`` with 32, its
+frozen table, its goals (no start cell moved, 135 cells added of at most
+262, release 1.2.2's die) and the record among them, and every own check of
+both blocks passed. The rebuilt top's GDS was release 1.2.2's, and the
+changed block's files came out equal to R30's, on which R31 ran the kit's
+extra DRC rules and passed. ``make handoff`` in that clone wrote the changed
+block's views with the tile's, with a manifest that names ``7bfab7d`` and a
+clean working tree. The ECO took 5 minutes from the start check to the
+filled GDS, against 19 minutes for the top from synthesis.
+
+A later commit, ``386548e``, adds an antenna check with repair rounds to the
+ECO stage; on this block it finds no violation and the files come out the
+same. To rebuild release 1.3, check out ``7bfab7d`` (or a later commit of
+main) and run ``make signoff``.
+
 Release 1.2.2
 -------------
 
 Release 1.2.2 is commit ``a9c5b8f``, signed off at both levels. It is the
-last release built from the frozen database alone. Release 1.3, which is
-being prepared and is not yet signed off, changes the block by a functional
-ECO on release 1.2.2's routed database. ``make`` still rebuilds release
-1.2.2's databases, and the ECO starts from the routed block only if its GDS
-is the one signed off in release 1.2.2.
+last release built from the frozen database alone. Release 1.3 changes the
+block by a functional ECO on release 1.2.2's routed database. ``make`` still
+rebuilds release 1.2.2's databases, and the ECO starts from the routed block
+only if its GDS is the one signed off in release 1.2.2, as it was in R32.
 
 Release 1.2.2 keeps release 1.2.1's RTL, bench, outline, tile, floorplan and
 reset trees, and rebuilds the top (run R28). Release 1.2.1 had left the

@@ -187,6 +187,9 @@ Against release 1.2.2
      - 0 (extra rules in R28b), clean
      - 0 (extra rules), clean
 
+The stricter copy of the kit's antenna deck (the integration notes,
+Antennas) found no marker in the changed block's GDS (29 minutes).
+
 The first ECO run leaves every figure of release 1.2.2 in place to within a
 fraction of a picosecond, since the new paths are short and none of them is
 the worst. What was not measured here: the bench on the ECO's netlists

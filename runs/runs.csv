@@ -111,5 +111,8 @@ R28a,sunfish_trk,1,bd4a659,signoff,0.376,0.000,0.077,,1,517841,,"whole run with 
 R28b,sunfish_trk,1,bd4a659,signoff,,,,,0,,,"fb4171c (fill drops pieces with a neck): --only drc without --release, the kit's extra rules included (862 rules, density): PASS (3144 s)"
 R29,trk_tile,1,bd4a659,signoff,0.735,0.000,0.039,,0,393892,14780,"release 1.2.2 from a clean clone of a9c5b8f (--release): SIGNOFF PASS, 29 passed; GDS equal to release 1.2's"
 R29,sunfish_trk,1,bd4a659,signoff,0.376,0.000,0.077,,0,517841,28120,"release 1.2.2 (--release): SIGNOFF PASS, 31 passed, DRC with density, record passed; GDS equal to R28's after the refill; own checks pass"
-R30,sunfish_trk,1,bd4a659+eco,eco,0.376,0.000,0.077,,0,519739,28214,"record number ECO on release 1.2.2's routed top: 131 patch cells, 135 added, 26 removed, 0 moved, 204 nets rerouted; sign-off checks of the changed block in --only parts all pass (DRC with extra rules, LVS); own checks pass"
-R31,sunfish_trk,1,bd4a659+eco,signoff,0.376,0.000,0.077,,0,519739,28214,"changed block, whole run with --record: SIGNOFF PASS sunfish_trk_record_number, 31 passed; DRC with extra rules and density"
+R30,sunfish_trk_record_number,1,bd4a659+eco,eco,0.376,0.000,0.077,,0,519739,28214,"record number ECO on release 1.2.2's routed top: 131 patch cells, 135 added, 26 removed, 0 moved, 204 nets rerouted; sign-off checks of the changed block in --only parts all pass (DRC with extra rules, LVS); own checks pass; cells: sign-off's placed_cells, 28,105 for release 1.2.2"
+R31,sunfish_trk_record_number,1,bd4a659+eco,signoff,0.376,0.000,0.077,,0,519739,28214,"changed block, whole run with --record: SIGNOFF PASS sunfish_trk_record_number, 31 passed; DRC with extra rules and density; cells: sign-off's placed_cells, 28,105 for release 1.2.2"
+R32,trk_tile,1,bd4a659,signoff,0.735,0.000,0.039,,0,393892,14780,"release 1.3 from a clean clone of 7bfab7d (--release): SIGNOFF PASS, 29 passed; GDS release 1.2.2's"
+R32,sunfish_trk,1,bd4a659,signoff,0.376,0.000,0.077,,0,517841,28120,"release 1.2.2's top rebuilt in the release run of 1.3: SIGNOFF PASS, 31 passed; GDS equal to release 1.2.2's (start check)"
+R32,sunfish_trk_record_number,1,bd4a659+eco,signoff,0.376,0.000,0.077,,0,519739,28214,"release 1.3's changed block (--release): SIGNOFF PASS, 32 passed, frozen, goals and record among them; files equal to R30's; own checks pass; cells: sign-off's placed_cells, 28,105 for release 1.2.2"
