@@ -13,11 +13,10 @@ standard output; the script exits 1 on input that it can't read.
 """
 
 import re
-import struct
 import sys
-import zlib
 from collections import defaultdict
 
+from png_image import write_png
 from route_guides import LAYERS, edge_crossings, read_guides
 
 guides_path, def_path, lef_path, report_path, png_path = sys.argv[1:6]
@@ -79,19 +78,6 @@ def outline(box, rgb, width=1):
         fill(x2 + step, y1 - step, x2 + step, y2 + step, rgb)
 
 
-def write_png(path):
-    raw = b"".join(b"\x00" + bytes(row) for row in pixels)
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
-
-    with open(path, "wb") as channel:
-        channel.write(b"\x89PNG\r\n\x1a\n")
-        channel.write(chunk(b"IHDR", struct.pack(">IIBBBBB", image_width, image_height, 8, 2, 0, 0, 0)))
-        channel.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        channel.write(chunk(b"IEND", b""))
-
-
 def colour(share):
     share = max(0.0, min(1.0, share))
     stops = [(0.0, (0, 0, 90)), (0.35, (0, 140, 200)), (0.55, (0, 190, 60)), (0.75, (240, 220, 0)), (1.0, (230, 0, 0))]
@@ -115,7 +101,7 @@ for box in blockages:
 for box in overflows:
     x1, y1, x2, y2 = pixel_box(*box)
     outline([x1 - 3, y1 - 3, x2 + 3, y2 + 3], (255, 0, 255), 2)
-write_png(png_path)
+write_png(png_path, pixels)
 
 busy = sorted(use.values())
 print("congestion map: %d gcells of %.1f um, 99th percentile %.0f%%, busiest %.0f%%, %d overflowing gcells ringed, %s"

@@ -99,10 +99,6 @@ class Netlist:
             self.instances[instance.name] = {'master': instance.cell, 'pins': pins}
 
 
-def read_netlist(path, cells):
-    return Netlist(path, cells)
-
-
 def expression(function):
     """A Liberty function as a Python expression on integers of PATTERNS bits."""
     text = function.replace('!', '~').replace('*', '&').replace('+', '|')
@@ -289,8 +285,8 @@ def main():
     args = parser.parse_args()
 
     cells = read_liberty(args.lib)
-    old = read_netlist(args.old, cells)
-    new = read_netlist(args.new, cells)
+    old = Netlist(args.old, cells)
+    new = Netlist(args.new, cells)
     old_eval = Evaluator(old, cells)
     new_eval = Evaluator(new, cells)
     old_points = endpoints(old, cells)

@@ -4,10 +4,13 @@ grey, fill in dark blue, the ECO's new cells in red and its new fill in green,
 and the places of the cells that it removed outlined in yellow."""
 
 import argparse
-import struct
-import zlib
+import os
+import sys
 
 from eco_fill import read_def, read_sizes
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'flow'))
+from png_image import write_png  # noqa: E402
 
 
 def main():
@@ -59,16 +62,7 @@ def main():
         if x0 <= cell[1] <= x1 and y0 <= cell[2] <= y1:
             box(cell, (255, 230, 0), outline=True)
 
-    raw = b''.join(b'\x00' + bytes(row) for row in pixels)
-
-    def chunk(kind, data):
-        return struct.pack('>I', len(data)) + kind + data + struct.pack('>I', zlib.crc32(kind + data) & 0xffffffff)
-
-    with open(args.out, 'wb') as out:
-        out.write(b'\x89PNG\r\n\x1a\n')
-        out.write(chunk(b'IHDR', struct.pack('>IIBBBBB', width, height, 8, 2, 0, 0, 0)))
-        out.write(chunk(b'IDAT', zlib.compress(raw, 9)))
-        out.write(chunk(b'IEND', b''))
+    write_png(args.out, pixels)
     print('eco_map: %d new cells, %d new fill cells, %d removed cells in %.0f by %.0f um, %s'
           % (len(added), len(new_fill), len(removed), (x1 - x0) / 1000, (y1 - y0) / 1000, args.out))
 

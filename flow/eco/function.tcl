@@ -503,7 +503,6 @@ proc eco_restore_fill {taken cells} {
     set block [eco_block]
     set boxes [lmap inst $cells { $inst getBBox }]
     set removed {}
-    set restored 0
     foreach fill $taken {
         lassign $fill name master x y orient
         set width [[scan_master $master] getWidth]
@@ -517,7 +516,6 @@ proc eco_restore_fill {taken cells} {
             $inst setOrient $orient
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
-            incr restored
         } else {
             lappend removed $fill
         }
