@@ -7,7 +7,8 @@ change as a functional ECO on the routed and filled top of release 1.2.2 and
 judged the changed block with the sign-off configuration of its own
 (``signoff/sunfish_trk_record_number.toml``), in parts while the bench copy
 was being written. The tile, release 1.2.2's RTL (``bd4a659``), bench and
-model are untouched. The working build started from release 1.2.2's build
+model are untouched. The final ECO database came from the stage as committed
+in ``7b59ead``; the runs before it, listed below, failed or were mended. The working build started from release 1.2.2's build
 of R29, whose top GDS passed the start check (SHA-256 ``4c3274fb...``, the
 hand-off manifest of R29).
 
