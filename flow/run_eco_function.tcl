@@ -14,6 +14,11 @@ source $flow_dir/$level/function_eco.tcl
 source $::env(FLOW_ECO_PLAN)
 set start $::env(FLOW_ECO_START)
 
+# Names of new cells and nets begin with the prefix, so that an ECO on the
+# result of another keeps apart from its cells
+set ::eco_prefix [expr {[info exists ::env(FLOW_ECO_PREFIX)] ? $::env(FLOW_ECO_PREFIX) : "eco"}]
+set fill_prefix [string toupper $::eco_prefix]_FILL_
+
 proc save_step {name} {
     write_db $::out/$name.odb.new
     file rename -force $::out/$name.odb.new $::out/$name.odb
@@ -60,15 +65,19 @@ foreach inst $::eco_added { $inst setPlacementStatus PLACED }
 set taken [eco_legalize $::eco_added $eco_fill_margin $eco_fill_rows $eco_fill_rounds]
 
 # Clock, reset and scan of the new flops, from the trees that stand
-set like [dict get [lindex $::eco_plan_registers 0 2] CLK like]
-set clock_leaves [eco_clock_leaves $::eco_registers $like $cts_cluster_size eco_clock_leaf]
-set like_inst [eco_find_inst [lindex [split $like /] 0]]
-eco_join_leaves $::eco_registers RESET_B [[$like_inst findITerm RESET_B] getNet] $cts_cluster_size
-eco_join_leaves $::eco_registers SCE [[$like_inst findITerm SCE] getNet] $cts_cluster_size
-set chain [eco_stitch $::eco_registers $scan_chains_clk]
+set clock_leaves {}
+set chain {}
+if {[llength $::eco_registers]} {
+    set like [dict get [lindex $::eco_plan_registers 0 2] CLK like]
+    set clock_leaves [eco_clock_leaves $::eco_registers $like $cts_cluster_size ${::eco_prefix}_clock_leaf]
+    set like_inst [eco_find_inst [lindex [split $like /] 0]]
+    eco_join_leaves $::eco_registers RESET_B [[$like_inst findITerm RESET_B] getNet] $cts_cluster_size
+    eco_join_leaves $::eco_registers SCE [[$like_inst findITerm SCE] getNet] $cts_cluster_size
+    set chain [eco_stitch $::eco_registers $scan_chains_clk]
+}
 set channel [open $out/eco.chain.txt w]
 puts $channel [join {scan_in scan_out flops_before flops_after after before} \t]
-puts $channel [join $chain \t]
+if {[llength $chain]} { puts $channel [join $chain \t] }
 close $channel
 foreach inst $::eco_added { $inst setPlacementStatus LOCKED }
 lappend taken {*}[eco_legalize $clock_leaves $eco_fill_margin $eco_fill_rows $eco_fill_rounds]
@@ -97,11 +106,11 @@ foreach inst [$block getInsts] {
     if {![dict exists $standing [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} { lappend repair_cells $inst }
 }
 puts "eco: repair added [llength $repair_cells] cells"
+foreach object $kept { $object setDoNotTouch 0 }
 if {[llength $repair_cells]} {
     foreach inst $repair_cells { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
     lappend taken {*}[eco_legalize $repair_cells $eco_fill_margin $eco_fill_rows $eco_fill_rounds]
 }
-foreach object $kept { $object setDoNotTouch 0 }
 save_step eco_repair
 
 # Touched nets are routed again in full
@@ -120,7 +129,7 @@ global_route -end_incremental -congestion_iterations $route_congestion_rounds
 # Fill back where no new cell stands, and fill cells in the gaps that are left
 set added [lmap inst [$block getInsts] { expr {[dict exists $standing [$inst getName]] ? [continue] : $inst} }]
 set removed_fill [eco_restore_fill $taken $added]
-filler_placement -prefix ECO_FILL_ $fill_cells
+filler_placement -prefix $fill_prefix $fill_cells
 global_connect
 eco_unlock $status
 check_placement -verbose
@@ -142,7 +151,7 @@ while {[set antennas [check_antennas -report_file $out/eco.antenna.rpt]] > 0} {
     foreach inst $diodes { $inst setPlacementStatus PLACED }
     set taken [eco_legalize $diodes $eco_fill_margin $eco_fill_rows $eco_fill_rounds]
     lappend removed_fill {*}[eco_restore_fill $taken $diodes]
-    filler_placement -prefix ECO_FILL_ $fill_cells
+    filler_placement -prefix $fill_prefix $fill_cells
     global_connect
     eco_unlock $status
     global_route -start_incremental

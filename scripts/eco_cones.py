@@ -3,8 +3,9 @@
 
 Both synthesized netlists are evaluated on the same random values at their
 registers, macro outputs and input ports. An endpoint (a register or macro input,
-or an output port) whose value differs, whose cone reaches a new register, or
-that only the new netlist has, is changed, and the new netlist's cone of each changed endpoint
+or an output port) whose value differs (with --support, or whose cone reads
+other leaves), whose cone reaches a new register, or that only the new netlist
+has, is changed, and the new netlist's cone of each changed endpoint
 is copied whole. Random values can miss a change that few inputs show, which
 the equivalence of the patched layout with the patched RTL then finds.
 """
@@ -57,12 +58,13 @@ def read_liberty(paths):
 class Netlist:
     """One flat level: instances with a net on each pin bit, and each net's driver."""
 
-    def __init__(self, path, cells):
+    def __init__(self, path, cells, port_assigns=False):
         modules = reader.read(path)
         if len(modules) != 1:
             raise SystemExit('eco_cones: %s holds %d modules, not one' % (path, len(modules)))
         module = next(iter(modules.values()))
-        if module.assigns:
+        outputs = {bit for name in module.ports if module.ports[name][0] == 'output' for bit in module.port_bits(name)}
+        if module.assigns and not (port_assigns and all(left in outputs for left, right in module.assigns)):
             raise SystemExit('eco_cones: %s has assignments, which the plan does not follow' % path)
         self.instances = {}
         self.drivers = {}
@@ -97,6 +99,41 @@ class Netlist:
                         raise SystemExit('eco_cones: net %s has two drivers' % net)
                     self.drivers[net] = (instance.name, pin)
             self.instances[instance.name] = {'master': instance.cell, 'pins': pins}
+
+    def rename(self, name, new_name):
+        self.instances[new_name] = self.instances.pop(name)
+        for net, driver in self.drivers.items():
+            if driver[0] == name:
+                self.drivers[net] = (new_name, driver[1])
+
+
+def register_base(name):
+    """A register's name without the suffix that synthesis gives its kind
+    (u_feeder.sram_write$_DFF_PN0_ and u_feeder.sram_write$_SDFF_PN0_ are one register)."""
+    return re.sub(r'\$_\w+_$', '', name)
+
+
+def match_renamed(old, new, cells):
+    """New registers that are old ones under another kind's suffix take the old
+    names, which the database holds. Returns the pairs."""
+    def registers(netlist, others):
+        found = {}
+        for name, inst in netlist.instances.items():
+            if name not in others.instances and cells[inst['master']]['sequential']:
+                found.setdefault(register_base(name), []).append(name)
+        return found
+    old_only = registers(old, new)
+    pairs = []
+    for base, names in sorted(registers(new, old).items()):
+        if base not in old_only:
+            continue
+        if len(names) != 1 or len(old_only[base]) != 1:
+            raise SystemExit('eco_cones: registers %s cannot be matched one to one' % ' '.join(names + old_only[base]))
+        if new.instances[names[0]]['master'] != old.instances[old_only[base][0]]['master']:
+            raise SystemExit('eco_cones: register %s changes its cell' % base)
+        new.rename(names[0], old_only[base][0])
+        pairs.append((names[0], old_only[base][0]))
+    return pairs
 
 
 def expression(function):
@@ -218,8 +255,32 @@ def endpoints(netlist, cells):
     return points
 
 
-def cone(netlist, evaluator, net, cells_in_cone):
-    """Combinational cells behind a net, down to its leaves."""
+class Reuse:
+    """Nets of the routed start, by their values and leaves. A new net that
+    matches one is taken from the database rather than copied. Constants are
+    left out, so that tie cells are copied beside their loads."""
+
+    def __init__(self, layout, cells):
+        self.evaluator = Evaluator(layout, cells)
+        self.table = {}
+        for net, (inst, pin) in layout.drivers.items():
+            if inst is None or not self.evaluator.is_combinational(inst):
+                continue
+            support = frozenset(self.evaluator.support(net))
+            if support:
+                self.table.setdefault((self.evaluator.value(net), support), (inst, pin))
+        self.found = {}
+
+    def find(self, evaluator, net):
+        if net not in self.found:
+            support = frozenset(evaluator.support(net))
+            self.found[net] = self.table.get((evaluator.value(net), support)) if support else None
+        return self.found[net]
+
+
+def cone(netlist, evaluator, net, cells_in_cone, reuse=None):
+    """Combinational cells behind a net, down to its leaves or to nets that the
+    database holds already."""
     stack = [net]
     seen = set()
     while stack:
@@ -230,6 +291,8 @@ def cone(netlist, evaluator, net, cells_in_cone):
         driver = netlist.drivers.get(current)
         if driver is None or driver[0] is None or not evaluator.is_combinational(driver[0]):
             continue
+        if reuse is not None and reuse.find(evaluator, current):
+            continue
         cells_in_cone.add(driver[0])
         for pin, input_net in netlist.instances[driver[0]]['pins'].items():
             cell = evaluator.cells[netlist.instances[driver[0]]['master']]
@@ -237,11 +300,14 @@ def cone(netlist, evaluator, net, cells_in_cone):
                 stack.append(input_net)
 
 
-def reference(netlist, evaluator, net):
+def reference(netlist, evaluator, net, reuse=None):
     """How the database finds a leaf net of a copied cone."""
     driver = netlist.drivers[net]
     if driver[0] is None:
         return {'port': driver[1]}
+    if reuse is not None and reuse.find(evaluator, net):
+        inst, pin = reuse.find(evaluator, net)
+        return {'inst': inst, 'pin': pin}
     if evaluator.is_combinational(driver[0]):
         return {'new': net}
     return {'inst': driver[0], 'pin': driver[1]}
@@ -282,11 +348,20 @@ def main():
     parser.add_argument('--lib', nargs='+', required=True, help='Liberty of the cells and macros')
     parser.add_argument('--out', required=True, help='the plan, as JSON')
     parser.add_argument('--report', required=True, help='the changed endpoints and the copied cells')
+    parser.add_argument('--renamed', action='store_true',
+                        help='match registers that synthesis names after another kind')
+    parser.add_argument('--reuse', metavar='NETLIST',
+                        help='take nets of the routed start, whose netlist this is, by value, rather than copy their cones')
+    parser.add_argument('--gates', action='store_true',
+                        help='with --reuse, a reset moved to the data input takes one gate beside the register')
+    parser.add_argument('--support', action='store_true',
+                        help='an endpoint whose cone reads other leaves is changed, whatever its values')
     args = parser.parse_args()
 
     cells = read_liberty(args.lib)
     old = Netlist(args.old, cells)
     new = Netlist(args.new, cells)
+    renamed = match_renamed(old, new, cells) if args.renamed else []
     old_eval = Evaluator(old, cells)
     new_eval = Evaluator(new, cells)
     old_points = endpoints(old, cells)
@@ -310,6 +385,7 @@ def main():
     for point in sorted(new_points):
         if point in old_points:
             if old_eval.value(old_points[point]) != new_eval.value(new_points[point]) \
+                    or args.support and old_eval.support(old_points[point]) != new_eval.support(new_points[point]) \
                     or new_eval.support(new_points[point]) & new_leaves:
                 changed.append(point)
         elif point.split('/')[0] in new_registers:
@@ -329,11 +405,69 @@ def main():
             special[point] = matches[0]
             changed.remove(point)
 
+    reuse = None
+    if args.reuse:
+        layout = Netlist(args.reuse, cells, port_assigns=True)
+        reuse = Reuse(layout, cells)
+
+    # With --gates, a register's data input that now follows its old value
+    # gated by its old reset (a reset moved from the reset pin to the data
+    # input) takes one gate beside the register, on the nets that the layout
+    # has at both pins, rather than a copy of its cone
+    gates = {}
+    if args.gates:
+        mask = (1 << PATTERNS) - 1
+
+        def layout_net(inst, pin):
+            driver = layout.drivers[layout.instances[inst]['pins'][pin]]
+            return {'port': driver[1]} if driver[0] is None else {'inst': driver[0], 'pin': driver[1]}
+
+        for point in changed:
+            inst, pin = point.split('/', 1)
+            reset = '%s/RESET_B' % inst
+            if pin != 'D' or inst in new_registers or reset not in changed or not new_eval.support(new_points[reset]) == set():
+                continue
+            before = old_eval.value(old_points[point])
+            after = new_eval.value(new_points[point])
+            enable = old_eval.value(old_points[reset])
+            if after == before & enable:
+                gates[point] = ('sg13g2_and2_1', {'A': layout_net(inst, 'D'), 'B': layout_net(inst, 'RESET_B')}, 'X')
+            elif after == (before | (~enable & mask)):
+                gates[point] = ('sg13g2_nand2b_1', {'A_N': layout_net(inst, 'D'), 'B': layout_net(inst, 'RESET_B')}, 'Y')
+
     copied = set()
     for point in changed:
-        cone(new, new_eval, new_points[point], copied)
+        if point not in gates:
+            cone(new, new_eval, new_points[point], copied, reuse)
+
+    # With --reuse, a constant that reaches endpoints directly gets a tie cell
+    # of its own at each, as the layout has them, rather than one long net
+    own_ties = {}
+    if reuse is not None:
+        read = {net for name in copied for pin, net in new.instances[name]['pins'].items()
+                if cells[new.instances[name]['master']]['pins'].get(pin) == 'input'}
+        for point in changed:
+            net = new_points[point]
+            driver = new.drivers.get(net)
+            if driver and driver[0] in copied and not new_eval.support(net):
+                own_ties[point] = driver
+        for driver in set(own_ties.values()):
+            if driver[1] and new.instances[driver[0]]['pins'][driver[1]] not in read:
+                copied.discard(driver[0])
 
     plan = {'cells': [], 'registers': [], 'endpoints': []}
+    for index, point in enumerate(sorted(own_ties)):
+        name, pin = own_ties[point]
+        net = '%s_%d' % (new.instances[name]['pins'][pin], index)
+        plan['cells'].append({'name': '%s_%d' % (name, index), 'master': new.instances[name]['master'],
+                              'pins': {pin: {'new': net}}})
+        own_ties[point] = {'new': net}
+    for index, point in enumerate(sorted(gates)):
+        master, inputs, output = gates[point]
+        net = 'gate_%d' % index
+        inputs[output] = {'new': net}
+        plan['cells'].append({'name': net, 'master': master, 'pins': inputs})
+        gates[point] = {'new': net}
     for name in sorted(copied):
         inst = new.instances[name]
         pins = {}
@@ -343,7 +477,7 @@ def main():
             if cells[inst['master']]['pins'].get(pin) == 'output':
                 pins[pin] = {'new': net}
             else:
-                pins[pin] = reference(new, new_eval, net)
+                pins[pin] = reference(new, new_eval, net, reuse)
         plan['cells'].append({'name': name, 'master': inst['master'], 'pins': pins})
     for name in new_registers:
         inst = new.instances[name]
@@ -363,25 +497,39 @@ def main():
             continue
         if point.startswith('PORT:'):
             raise SystemExit('eco_cones: output port %s changed; the plan handles registers and macros' % point)
-        plan['endpoints'].append({'inst': inst, 'pin': pin, 'net': reference(new, new_eval, new_points[point])})
+        if point in gates:
+            net = gates[point]
+        elif point in own_ties:
+            net = own_ties[point]
+        else:
+            net = reference(new, new_eval, new_points[point], reuse)
+        plan['endpoints'].append({'inst': inst, 'pin': pin, 'net': net})
 
     if args.out.endswith('.tcl'):
         write_tcl(plan, args.out)
     else:
         json.dump(plan, open(args.out, 'w'), indent=1, sort_keys=True)
     with open(args.report, 'w') as report:
+        report.write('registers renamed: %d\n' % len(renamed))
+        for name, old_name in renamed:
+            report.write('  %s as %s\n' % (name, old_name))
         report.write('changed endpoints: %d\n' % len(changed))
         for point in changed:
             report.write('  %s\n' % point)
         report.write('new registers: %d\n' % len(new_registers))
         for name in new_registers:
             report.write('  %s %s\n' % (name, new.instances[name]['master']))
-        report.write('copied cells: %d\n' % len(copied))
-        for name in sorted(copied):
-            report.write('  %s %s\n' % (name, new.instances[name]['master']))
-        report.write('patch cells: %d\n' % (len(copied) + len(new_registers)))
+        report.write('copied cells: %d\n' % len(plan['cells']))
+        for cell in plan['cells']:
+            report.write('  %s %s\n' % (cell['name'], cell['master']))
+        report.write('patch cells: %d\n' % (len(plan['cells']) + len(new_registers)))
+        if reuse is not None:
+            taken = sorted({'%s/%s' % hit for hit in reuse.found.values() if hit})
+            report.write('nets taken from the database: %d\n' % len(taken))
+            for name in taken:
+                report.write('  %s\n' % name)
     print('eco_cones: %d changed endpoints, %d new registers, %d copied cells, %d patch cells'
-          % (len(changed), len(new_registers), len(copied), len(copied) + len(new_registers)))
+          % (len(changed), len(new_registers), len(plan['cells']), len(plan['cells']) + len(new_registers)))
 
 
 if __name__ == '__main__':

@@ -53,7 +53,7 @@ proc eco_net {reference} {
     set iterm [$inst findITerm [dict get $reference pin]]
     if {$iterm eq "NULL"} { error "eco: no pin [dict get $reference pin] on [dict get $reference inst]" }
     if {[$iterm getNet] eq "NULL"} {
-        $iterm connect [odb::dbNet_create $block [eco_name "eco_[dict get $reference inst]_[dict get $reference pin]"]]
+        $iterm connect [odb::dbNet_create $block [eco_name "${::eco_prefix}_[dict get $reference inst]_[dict get $reference pin]"]]
     }
     return [$iterm getNet]
 }
@@ -77,7 +77,7 @@ proc eco_apply_plan {} {
         dict for {pin reference} [lindex $cell 2] {
             if {[dict exists $reference new] && ![dict exists $::eco_nets [dict get $reference new]]} {
                 set name [dict get $reference new]
-                if {![string match u_* $name]} { set name "eco_$name" }
+                if {![string match u_* $name] || [$block findNet [eco_name $name]] ne "NULL"} { set name "${::eco_prefix}_$name" }
                 dict set ::eco_nets [dict get $reference new] [odb::dbNet_create $block [eco_name $name]]
             }
         }
@@ -93,7 +93,7 @@ proc eco_apply_plan {} {
     }
     foreach cell $::eco_plan_cells {
         lassign $cell name master pins
-        set inst [odb::dbInst_create $block [scan_master $master] [eco_name "eco_$name"]]
+        set inst [odb::dbInst_create $block [scan_master $master] [eco_name "${::eco_prefix}_$name"]]
         dict set created $name $inst
         lappend ::eco_added $inst
     }
@@ -128,7 +128,8 @@ proc eco_rewire_endpoints {} {
 }
 
 # Cells left without a load, and the antenna cells on their nets, back to the
-# first cell that still drives something
+# first cell that still drives something. Reset tree buffers are kept from
+# timing repair, not from the sweep.
 proc eco_sweep {nets} {
     set block [eco_block]
     set removed {}
@@ -161,11 +162,13 @@ proc eco_sweep {nets} {
             set other [$iterm getInst]
             if {$other ne $inst} {
                 lappend removed [list [$other getName] [[$other getMaster] getName] {*}[eco_center $other]]
+                $other setDoNotTouch 0
                 odb::dbInst_destroy $other
             }
         }
         lappend removed [list [$inst getName] [$master getName] {*}[eco_center $inst]]
         dict unset ::eco_touched [$net getName]
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
     }
