@@ -369,20 +369,23 @@ early-tile: $(B)/trk_tile/place.def
 early-top: $(B)/sunfish_trk/place.def
 	signoff run signoff/sunfish_trk.toml --early $< --out build/signoff-flow/sunfish_trk.early
 
-# Floorplan and scan targets held against a placed level
+# Floorplan and scan targets held against a placed level: $(1) the level, $(2) its
+# settings, $(3) the DEF when not the level's place.def
 views_env = FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEF=$(CELL_LEF) FLOW_MACRO_LEFS="$(MACRO_LEFS_$(1))"
-check_floorplan = $(call views_env,$(1)) CHECK_LEVEL=$(1) CHECK_DEF=$(B)/$(1)/place.def CHECK_SETUP=$(2) \
+check_floorplan = $(call views_env,$(1)) CHECK_LEVEL=$(1) CHECK_DEF=$(if $(3),$(3),$(B)/$(1)/place.def) CHECK_SETUP=$(2) \
 	$(call run_openroad,scripts/check_floorplan.tcl)
 
+# The tile's half, which CI can run. The top's half is the own check floorplan
+# (scripts/checks.mk), because CI builds the top only to synthesis.
 check-floorplan: $(B)/trk_tile/place.def
 	$(call check_floorplan,trk_tile,flow/trk_tile/setup.tcl)
-	@if [ -f $(B)/sunfish_trk/place.def ]; then $(call check_floorplan,sunfish_trk,flow/sunfish_trk/setup.tcl); fi
 
 # The check must fail on a setting that breaks the targets
 check-floorplan-selftest: $(B)/trk_tile/place.def
-	@if $(call check_floorplan,trk_tile,tests/cases/check_floorplan/bad_tile_setup.tcl) > $(B)/trk_tile/check_floorplan_selftest.log; then \
-		echo "check_floorplan passed a wrong setting"; exit 1; \
-	else grep MISS $(B)/trk_tile/check_floorplan_selftest.log; echo "check_floorplan failed the wrong setting, as it must"; fi
+	@$(call check_floorplan,trk_tile,tests/cases/check_floorplan/bad_tile_setup.tcl) > $(B)/trk_tile/check_floorplan_selftest.log 2>&1; \
+	scripts/expect_failure.sh check_floorplan $$? $(B)/trk_tile/check_floorplan_selftest.log \
+		"MISS  signal place_layers end at or below Metal5" "MISS  signal route_layers end at or below Metal5" \
+		"MISS  chain pins are set on Metal3"
 
 # Supply source points of both levels' IR analysis, from the top's grid
 power_sources = $(PYTHON) scripts/power_sources.py --def $(B)/sunfish_trk/floorplan.def

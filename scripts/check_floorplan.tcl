@@ -1,5 +1,6 @@
 # Holds a placed level and its flow settings to the floorplan and scan targets.
-# Run in openroad with CHECK_LEVEL, CHECK_DEF and CHECK_SETUP; exits 1 on a miss.
+# Run in openroad with CHECK_LEVEL, CHECK_DEF, CHECK_SETUP and, for a one-line
+# verdict, CHECK_RESULT; exits 1 on a miss.
 
 set level $::env(CHECK_LEVEL)
 source flow/plan.tcl
@@ -14,16 +15,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set misses 0
+set checked 0
+set missed {}
 
 proc um {value} { expr {double($value) / $::dbu} }
 
 proc expect {condition text} {
+    incr ::checked
     if {[uplevel 1 [list expr $condition]]} {
         puts "pass  $text"
     } else {
         puts "MISS  $text"
-        incr ::misses
+        lappend ::missed $text
     }
 }
 
@@ -59,29 +62,41 @@ proc is_buffer {master} {
     expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}
 }
 
-# Ports on a net, through the buffers that repair put in: back to the driver's
-# port for an input, forward to the loads' ports for an output
-proc buffered_ports {net backward} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        if {[llength [$net getBTerms]]} { return [$net getBTerms] }
-        set next NULL
+# Ports that a net reaches through the buffers and inverters that repair put
+# in: back to the driving port for an input, on to the loads' ports for an output
+proc ports_through_repair {net backward} {
+    set ports {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue] && [dict size $seen] < 256} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] { lappend ports [$bterm getName] }
         foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {![is_buffer [$master getName]]} continue
-            if {$backward && [$iterm isOutputSignal]} { set next [[[$iterm getInst] findITerm A] getNet] }
-            if {!$backward && [$iterm isInputSignal]} { set next [[[$iterm getInst] findITerm X] getNet] }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[is_buffer $master]} {
+                set output X
+            } elseif {[string match sg13g2_inv_* $master]} {
+                set output Y
+            } else {
+                continue
+            }
+            if {$backward && [$iterm isOutputSignal]} { lappend queue [[$inst findITerm A] getNet] }
+            if {!$backward && [$iterm isInputSignal]} { lappend queue [[$inst findITerm $output] getNet] }
         }
-        set net $next
     }
-    return {}
+    lsort -unique $ports
 }
 
 # Routing layers
-lassign [split $place_layers -] low_layer high_layer
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer Metal5] getRoutingLevel]
-expect {[$tech findLayer $high_layer] ne "NULL" && [[$tech findLayer $high_layer] getRoutingLevel] <= $top_level} \
-    "signal routing ends at or below Metal5 ($place_layers)"
+foreach {setting layers} [list place_layers $place_layers route_layers $route_layers] {
+    set high [$tech findLayer [lindex [split $layers -] end]]
+    expect {$high ne "NULL" && [$high getRoutingLevel] <= $top_level} "signal $setting end at or below Metal5 ($layers)"
+}
 set above {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -89,6 +104,25 @@ foreach bterm [$block getBTerms] {
     if {$layer ne "" && [[$tech findLayer $layer] getRoutingLevel] > $top_level} { lappend above [$bterm getName] }
 }
 expect {[llength $above] == 0} "no signal pin above Metal5 ([llength $above] found)"
+
+# Signal wires, in a routed DEF only
+set routed 0
+set high_nets {}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    incr routed
+    $decoder begin [$net getWire]
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { lappend high_nets [$net getName]; break }
+    }
+}
+if {$routed} {
+    expect {[llength $high_nets] == 0} "no signal wire above Metal5 ([llength $high_nets] of $routed routed nets)"
+} else {
+    puts "      no signal net is routed in this DEF, so only the settings and pins hold the layers"
+}
 
 # Utilization of the placed cells, fill aside
 set cell_area 0.0
@@ -158,7 +192,44 @@ if {$level eq "trk_tile"} {
     set ratio [expr {double([$die dx]) / [$die dy]}]
     expect {abs($ratio - 2.0) < 0.01} "outline of 2:1 ([format %.3f $ratio])"
 
-    # Keep-outs: the tile array and every SRAM with its halo
+    # Mirroring about x keeps west pins west: the upper row is mirrored so that
+    # its clock, reset and scan pins face the north strip
+    set turned {}
+    foreach inst $tiles {
+        set orientation [expr {[[$inst getBBox] yMin] == [lindex $ys 0] ? "R0" : "MX"}]
+        if {[$inst getOrient] ne $orientation} { lappend turned "[$inst getName] [$inst getOrient]" }
+    }
+    expect {[llength $turned] == 0} "lower row of tiles at R0, upper row at MX ([llength $turned] otherwise[expr {[llength $turned] ? ": [join $turned {, }]" : ""}])"
+
+    # SRAM band south of the tile rows, in four columns
+    set band_top [tcl::mathfunc::max {*}[lmap inst $srams { [$inst getBBox] yMax }]]
+    expect {[llength $srams] == 9 && $band_top < [lindex $ys 0]} \
+        "nine SRAMs in the band under the tile rows (band top at [format %.2f [um $band_top]] um, lower row at [format %.2f [um [lindex $ys 0]]] um)"
+    set columns {}
+    set right -1
+    foreach entry [lsort -integer -index 0 [lmap inst $srams { list [[$inst getBBox] xMin] $inst }]] {
+        set box [[lindex $entry 1] getBBox]
+        if {[$box xMin] >= $right} { lappend columns {} }
+        lset columns end [linsert [lindex $columns end] end [lindex $entry 1]]
+        set right [expr {max($right, [$box xMax])}]
+    }
+    set columns [lmap column $columns { lmap entry [lsort -integer -index 0 [lmap inst $column { list [[$inst getBBox] yMin] $inst }]] { lindex $entry 1 } }]
+    proc sram_role {inst} {
+        if {[string match *feeder* [$inst getName]]} { return code }
+        if {[string match *engine* [$inst getName]]} { return loop }
+        if {[[$inst getMaster] getName] eq [lindex $::sram_masters 1]} { return measurement }
+        return other
+    }
+    set roles [lmap column $columns { join [lmap inst $column { sram_role $inst }] / }]
+    if {$plan_loop_column eq "east"} {
+        set planned {code/code code/code code/code measurement/loop/measurement}
+    } else {
+        set planned {code/code code/code code/loop/code measurement/measurement}
+    }
+    expect {$roles eq $planned} "SRAM columns west to east, each from the south, as planned with the loop SRAM in the $plan_loop_column column ([join $roles {, }])"
+
+    # Keep-outs: the tile array, every SRAM with its halo, and the channel
+    # between the stacked column's middle SRAM and the SRAM above it
     set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
     proc covered {x1 y1 x2 y2} {
         foreach box $::blockages {
@@ -178,48 +249,69 @@ if {$level eq "trk_tile"} {
         if {![covered [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]} { incr bare }
     }
     expect {[llength $srams] == 9 && $bare == 0} "nine SRAMs, each with a keep-out of $sram_halo um round it ($bare without)"
-
-    # SRAM pins face the logic strip between the band's two rows
-    set band_middle [expr {([tcl::mathfunc::min {*}[lmap inst $srams { [$inst getBBox] yMin }]] + [tcl::mathfunc::max {*}[lmap inst $srams { [$inst getBBox] yMax }]]) / 2}]
-    set away 0
-    foreach inst $srams {
-        set box [$inst getBBox]
-        set sum 0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-            set pin [$iterm getBBox]
-            incr sum [expr {([$pin yMin] + [$pin yMax]) / 2}]
-            incr count
-        }
-        set pins_y [expr {$count ? $sum / $count : 0}]
-        set center [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {($center < $band_middle) != ($pins_y > $center)} { incr away; puts "      [$inst getName] [$inst getOrient] has its pins away from the strip" }
+    set stacked {}
+    foreach column $columns { if {[llength $column] == 3} { set stacked $column } }
+    if {[llength $stacked] == 3} {
+        set lower [[lindex $stacked 1] getBBox]
+        set upper [[lindex $stacked 2] getBBox]
+        set gap [um [expr {[$upper yMin] - [$lower yMax]}]]
+        set filled [covered [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+    } else {
+        set gap 0.0
+        set filled 0
     }
-    expect {$away == 0} "SRAM pins face the logic strip ($away do not)"
+    expect {$filled && $gap >= 39.99} "a keep-out fills the channel of at least 40 um under the stacked column's north SRAM ([format %.2f $gap] um, [expr {$filled ? "kept out" : "open"}])"
 
-    # Port sides
-    foreach port [concat [signal_ports sample_*]] { expect {[edge_of $port] eq "west"} "$port on the west edge" }
-    foreach port [concat [signal_ports meas_*]] { expect {[edge_of $port] eq "east"} "$port on the east edge" }
-    foreach port [concat clk rst_n test_mode scan_en [signal_ports ring_*] [signal_ports scan_*]] {
-        expect {[edge_of $port] eq "south"} "$port on the south edge"
-    }
-    set chain_ports [concat $scan_chains_clk $scan_chains_ring]
-
-    # Chains 0 to 11 pass through the tiles, two a tile
-    set through 0
-    foreach inst $tiles {
-        foreach pin {scan_in[0] scan_in[1] scan_out[0] scan_out[1]} {
-            set net [[$inst findITerm $pin] getNet]
-            set ports [lmap bterm [buffered_ports $net [string match scan_in* $pin]] { $bterm getName }]
-            if {[llength $ports] == 1 && [string match scan_* [lindex $ports 0]]} {
-                incr through
-            } else {
-                puts "      [$inst getName]/$pin reaches no scan port through buffers"
+    # SRAM pins: the lowest SRAM of a column faces north onto its strip, and every
+    # SRAM above faces south, onto the strip or across the stacked column's channel
+    set wrong 0
+    foreach column $columns {
+        foreach inst $column {
+            set box [$inst getBBox]
+            set sum 0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+                set pin [$iterm getBBox]
+                incr sum [expr {([$pin yMin] + [$pin yMax]) / 2}]
+                incr count
+            }
+            set pins_north [expr {$count && $sum / $count > ([$box yMin] + [$box yMax]) / 2}]
+            if {$pins_north != ($inst eq [lindex $column 0])} {
+                incr wrong
+                puts "      [$inst getName] [$inst getOrient] has its pins on its [expr {$pins_north ? "north" : "south"}] edge"
             }
         }
     }
-    expect {$through == 24} "chains 0 to 11 run from the scan ports through the tiles ($through of 24 tile scan pins on a port)"
+    expect {$wrong == 0} "SRAM pins on the north edge of each column's lowest SRAM and on the south edge of every SRAM above it ($wrong otherwise)"
+
+    # Port sides
+    set sides {}
+    foreach port [signal_ports sample_*] { dict set sides $port west }
+    foreach port [signal_ports meas_*] { dict set sides $port east }
+    foreach port [concat clk rst_n test_mode [signal_ports ring_*] [signal_ports scan_*]] { dict set sides $port south }
+    dict for {port side} $sides { expect {[edge_of $port] eq $side} "$port on the $side edge" }
+    set unsided {}
+    foreach port [signal_ports *] { if {![dict exists $sides $port]} { lappend unsided $port } }
+    expect {[llength $unsided] == 0} "every signal port has its edge ([llength $unsided] without[expr {[llength $unsided] ? ": [join $unsided {, }]" : ""}])"
+    set chain_ports [concat $scan_chains_clk $scan_chains_ring]
+
+    # Chains 0 to 11 pass through the tiles, two a tile, each tile scan pin on
+    # its own port of those chains
+    set through {}
+    foreach inst $tiles {
+        foreach pin {scan_in[0] scan_in[1] scan_out[0] scan_out[1]} {
+            set direction [lindex [split $pin {[}] 0]
+            set ports [ports_through_repair [[$inst findITerm $pin] getNet] [expr {$direction eq "scan_in"}]]
+            if {[llength $ports] == 1 && [regexp "^${direction}\\\[(\\d+)\\\]\$" [lindex $ports 0] -> index] && $index < 12} {
+                lappend through [lindex $ports 0]
+            } else {
+                puts "      [$inst getName]/$pin reaches [expr {[llength $ports] ? [join $ports {, }] : "no port"}] through buffers and inverters"
+            }
+        }
+    }
+    set through [lsort -unique $through]
+    expect {[llength $through] == 24} "chains 0 to 11 run from their scan ports through the tiles ([llength $through] of 24 tile scan pins on a port of their own)"
 }
 
 # Scan chains: each from its scan input through scan flops to its scan output, in
@@ -304,8 +396,20 @@ foreach pair $chain_ports {
 set expected [expr {$level eq "trk_tile" ? 2 : 4}]
 expect {$stitched == $expected && [llength $chain_ports] == $expected} "$expected chains stitched by the flow ($stitched)"
 
-if {$misses} {
-    puts "check_floorplan: $misses targets missed"
+# Verdict
+set def_name [file tail $::env(CHECK_DEF)]
+if {[llength $missed]} {
+    set verdict "FAIL floorplan | $level $def_name: [llength $missed] of $checked items missed | [join $missed { | }]"
+} else {
+    set verdict "PASS floorplan | $level $def_name: all $checked items met"
+}
+if {[info exists ::env(CHECK_RESULT)]} {
+    set result [open $::env(CHECK_RESULT) w]
+    puts $result $verdict
+    close $result
+}
+if {[llength $missed]} {
+    puts "check_floorplan: [llength $missed] targets missed"
     exit 1
 }
 puts "check_floorplan: every target met"

@@ -4,7 +4,7 @@
 CHECKS ?= build/checks
 CHECK_THREADS := 4
 
-OWN_CHECKS := scan reset flat models targets
+OWN_CHECKS := scan reset flat models targets floorplan
 
 # Netlist and parasitics of each level, from the routed hand-off files once the
 # flow has written them, else from the clock tree database with estimated
@@ -167,6 +167,36 @@ own-selftest-targets:
 	scripts/expect_failure.sh targets $$? $(CHECKS)/selftest/targets.log "MISS utilization" "MISS tile_clock" \
 		"MISS block_clock" "MISS neighbour_clock fast: .* u_tile_4 and u_tile_5 0.150 ns apart" \
 		"MISS hold_buffers" "MISS channels" "MISS outline" "MISS reset_buffers 3 repair buffers" "MISS tile_pins"
+
+# Floorplan and scan targets of the top, on the flow's placed top (place.def). The
+# changed block of an ECO is held on its final.def instead, because the ECO edits
+# the routed database and writes no placement. A missing DEF fails the check.
+floorplan_def = $(if $(OWN_DIR_sunfish_trk),$(OWN_DIR_sunfish_trk)/final.def,$(B)/sunfish_trk/place.def)
+floorplan_top = mkdir -p $(3) && rm -f $(3)/result; \
+	if [ -f $(1) ]; then \
+		CHECK_RESULT=$(3)/result $(call check_floorplan,sunfish_trk,$(2),$(1)) > $(3)/sunfish_trk.log 2>&1 || \
+			grep -qs "^FAIL" $(3)/result || echo "FAIL floorplan | sunfish_trk: the check stopped, see $(3)/sunfish_trk.log" > $(3)/result; \
+		grep -h "^MISS\|^      " $(3)/sunfish_trk.log; \
+	else echo "FAIL floorplan | sunfish_trk: $(1) is missing" > $(3)/result; fi; \
+	cat $(3)/result; grep -q "^PASS" $(3)/result
+
+own-floorplan: THREADS = $(CHECK_THREADS)
+own-floorplan:
+	@$(call floorplan_top,$(floorplan_def),flow/sunfish_trk/setup.tcl,$(CHECKS)/floorplan)
+
+# Settings against the layout and the targets must fail, and so must a missing DEF
+own-selftest-floorplan: THREADS = $(CHECK_THREADS)
+own-selftest-floorplan:
+	@mkdir -p $(CHECKS)/selftest
+	@($(call floorplan_top,$(floorplan_def),tests/cases/check_floorplan/bad_top_setup.tcl,$(CHECKS)/selftest/floorplan)) \
+		> $(CHECKS)/selftest/floorplan.log 2>&1; \
+	scripts/expect_failure.sh floorplan $$? $(CHECKS)/selftest/floorplan.log \
+		"MISS  signal place_layers end at or below Metal5" "MISS  signal route_layers end at or below Metal5" \
+		"MISS  SRAM columns west to east" "MISS  nine SRAMs, each with a keep-out of 20.0 um round it (9 without)" \
+		"MISS  chain scan_in\[12\] to scan_out\[13\]: .* does not reach its output" "MISS  4 chains stitched by the flow (2)"
+	@($(call floorplan_top,$(CHECKS)/selftest/absent.def,flow/sunfish_trk/setup.tcl,$(CHECKS)/selftest/floorplan_absent)) \
+		> $(CHECKS)/selftest/floorplan_absent.log 2>&1; \
+	scripts/expect_failure.sh floorplan $$? $(CHECKS)/selftest/floorplan_absent.log "FAIL floorplan | sunfish_trk: .*absent.def is missing"
 
 # Every check, then one line each. A check that left no result could not run.
 own-checks:

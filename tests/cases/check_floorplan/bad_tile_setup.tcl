@@ -21,3 +21,6 @@ set pdn_strap_offset 12.0
 set place_density 0.68
 set place_layers Metal2-TopMetal1
 set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+
+# Routing
+set route_layers Metal1-TopMetal1
