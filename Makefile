@@ -427,10 +427,13 @@ congestion-picture: $(B)/sunfish_trk/grt.def
 	$(PYTHON) flow/congestion_map.py $(B)/sunfish_trk/grt.guides $< $(TILE_VIEWS)/trk_tile.lef \
 		$(B)/sunfish_trk/grt.congestion.rpt runs/sunfish_trk_congestion.png
 
-# Every level from its sources to GDS and its hand-off views, sign-off of each,
-# the tile first, then the project's own checks; then the record number's ECO on
-# the routed top, its sign-off and the own checks of the changed block. Every
-# step runs, and the target fails at the end if any of them failed.
+# Every level from its sources to GDS and its hand-off views: the tile and its
+# sign-off, the top of release 1.2.2 with its own checks, release 1.3's block
+# (the record number's ECO), and on it the repairs' ECO, with its sign-off and
+# the own checks of the changed block. Every step runs, and the target fails
+# at the end if any of them failed. The sign-off of release 1.2.2's top and of
+# release 1.3's block ran here up to release 1.3 (signoff/sunfish_trk.toml and
+# signoff/sunfish_trk_record_number.toml, own-checks-record-number).
 SIGNOFF_OUT := build/signoff-layout
 SIGNOFF_CORES := 12
 SIGNOFF_FLAGS ?=
@@ -440,11 +443,11 @@ signoff:
 	$(MAKE) power-sources-check || failed=1; \
 	signoff run signoff/trk_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/trk_tile || failed=1; \
 	$(MAKE) gds-top lef-top netlist-top spef-top sdc-top track-use-top || exit 1; \
-	signoff run signoff/sunfish_trk.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sunfish_trk || failed=1; \
 	$(MAKE) own-checks || failed=1; \
 	$(MAKE) eco-final eco-gds || exit 1; \
-	signoff run signoff/sunfish_trk_record_number.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sunfish_trk_record_number || failed=1; \
-	$(MAKE) own-checks-record-number || failed=1; \
+	$(MAKE) repairs-final repairs-gds || exit 1; \
+	signoff run signoff/sunfish_trk_repairs.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sunfish_trk_repairs || failed=1; \
+	$(MAKE) own-checks-repairs || failed=1; \
 	exit $$failed
 
 # Synthesis and the tile through placement, with its gates, the floorplan check
@@ -455,3 +458,4 @@ ci-flow: $(B)/trk_tile/place.def
 	$(MAKE) check-floorplan-selftest equiv-tile-placed
 include scripts/checks.mk
 include eco/record_number/record_number.mk
+include eco/repairs/repairs.mk

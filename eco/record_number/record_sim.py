@@ -10,8 +10,9 @@ import subprocess
 import time
 from pathlib import Path
 
-DESIGN = Path("designs/sunfish_trk_record_number.json")
-SOURCE = Path("build/eco/record_number")
+# The block whose copy is run: release 1.3's unless the environment names another
+DESIGN = Path(os.environ.get("RECORD_DESIGN", "designs/sunfish_trk_record_number.json"))
+SOURCE = Path(os.environ.get("RECORD_SOURCE", "build/eco/record_number"))
 HARNESS = Path("eco/record_number/record_wrap_tb.sv")
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
