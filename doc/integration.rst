@@ -316,8 +316,8 @@ Software start-up
 
 1. After reset, read ``ID`` and ``SIZE`` to learn the channel count.
 2. Load the E1 memory codes into the code SRAMs with ``CODE_DATA_0`` to
-   ``_3``, ``CODE_ADDR`` and ``CODE_CTRL``. The SRAMs keep their contents
-   through a reset of either domain.
+   ``_3``, ``CODE_ADDR`` and ``CODE_CTRL``. The code SRAMs keep their
+   contents through a reset of either domain.
 3. Set the loop gains of each band if the reset values do not suit.
 4. For each channel, read the current sample index, compute the phases that
    the signal will have at a start index at least 128 and less than 32,768
@@ -325,8 +325,9 @@ Software start-up
    registers and then ``CH_COMMAND``, and poll ``CMD_STATUS`` until the
    command is no longer queued. The result says whether the start was applied
    or refused.
-5. Drain the measurement port. A record is dropped only when 256 words are
-   already waiting, and ``MEAS_DROPS`` counts such records. From release 1.3
+5. Drain the measurement port. A record is dropped only when the SRAMs have
+   fewer than four words free, which with the port stalled means more than
+   256 words waiting, and ``MEAS_DROPS`` counts such records. From release 1.3
    on, word 3 bits [15:0] number the records, dropped ones included, from 0
    after each reset. Between two records numbered ``a`` and ``b`` with no
    reset between them, ``(b - a - 1) mod 65536`` records were dropped, and

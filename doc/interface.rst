@@ -113,7 +113,8 @@ channel takes every accepted sample exactly once, whatever the strobe spacing,
 so a channel's results depend only on the sequence of accepted samples and
 never on the cycles at which they arrived.
 
-Samples are ignored while ``rst_n`` is asserted.
+Samples are ignored while ``rst_n`` is asserted. After its release, the first
+strobe that counts is sampled at the third rising edge of ``clk``.
 
 Channels
 --------
@@ -263,10 +264,12 @@ Loop engine
 The loop engine visits channels 0 to ``24*DATAPATHS - 1`` in turn, spending
 96 cycles on each, so a round of 24 channels takes 2,304 cycles (about
 576 samples), and at most 6,912 cycles (1,728 samples) at the largest size of
-72 channels. In a channel's visit it does one of three things.
+72 channels. The visit of channel 0 begins in the first cycle out of reset,
+and each visit 96 cycles after the last. In a channel's visit the engine does
+one of three things.
 
-- If a channel command for this channel is queued, it applies it and does
-  nothing else in this visit (see ``CH_COMMAND``).
+- If a start or a stop for this channel is queued and is not refused, it
+  applies it and does nothing else in this visit (see ``CH_COMMAND``).
 - Otherwise, if the channel is active (started and not stopped), it reads
   the channel's dump register. If the channel has dumped since the last
   read, the engine closes the channel's loops as below, writes the new loop
@@ -274,11 +277,13 @@ The loop engine visits channels 0 to ``24*DATAPATHS - 1`` in turn, spending
   writes a measurement record.
 - Otherwise it does nothing.
 
-A visit that applies a command (a refused start on a running channel, for
-example) reads no dump, so a dump waits at most two rounds (3,456 samples at
-72 channels). Because every dump is read within two rounds and a channel
-dumps at most once in 4,092 samples, the pending words always reach the
-channel before its next epoch. The words computed from the dump of epoch
+A refused command is recorded in ``CMD_STATUS`` in its visit and changes
+nothing else, so that visit reads the dump like any other. Only a start or a
+stop that is applied takes a visit, and neither leaves a dump to read, so
+every dump of an active channel is read within one round of being taken
+(1,728 samples at 72 channels), for any sequence of commands. Because a
+channel dumps at most once in 4,092 samples, the pending words always reach
+the channel before its next epoch. The words computed from the dump of epoch
 ``e`` are therefore used from epoch ``e + 1`` on, exactly.
 
 Loop closure, per dump, with the dump's sums ``P``, ``E``, ``L``, ``SE`` and
@@ -339,10 +344,15 @@ Measurement port
 A word moves at a rising edge of ``clk`` where ``meas_valid`` and
 ``meas_ready`` are both high. The block offers a word every cycle while words
 are buffered and ``meas_ready`` is high, so a processor that keeps
-``meas_ready`` high receives one word a cycle. ``meas_ready`` may change in
-any cycle, and every word is delivered exactly once and in order. While
-``rst_n`` is asserted ``meas_valid`` is low; words buffered at a reset are
-lost.
+``meas_ready`` high receives one word a cycle, and a record's four words leave
+on four consecutive cycles. Once offered, a word stays offered, with
+``meas_data`` and ``meas_last`` unchanged, until it is taken. With
+``meas_ready`` high, a record's first word is offered at most one round plus
+93 cycles after its epoch sample reached the pins (2,397 cycles at 24
+channels, 7,005 at 72), since the engine reads each dump within a round.
+``meas_ready`` may change in any cycle, and every word is delivered exactly
+once and in order. While ``rst_n`` is asserted ``meas_valid`` is low; words
+buffered at a reset are lost.
 
 Each dump that the engine closes gives one record of four words, in the order
 that the engine closes channels. ``meas_last`` is high on word 3.
@@ -384,9 +394,10 @@ that the engine closes channels. ``meas_last`` is high on word 3.
      - [15:0]
      - record number (release 1.3 on; release 1.2.2 reads 0 here)
 
-Bits not listed are 0. The buffer holds 256 words. The engine writes a
-record only when four words are free. Otherwise it drops the whole record,
-counts it in ``MEAS_DROPS``, and tracking goes on unchanged.
+Bits not listed are 0. The buffer holds 256 words in its SRAMs and up to four
+more at the port. The engine writes a record only when four words of the
+SRAMs are free. Otherwise it drops the whole record, counts it in
+``MEAS_DROPS``, and tracking goes on unchanged.
 
 Record number
 ~~~~~~~~~~~~~
@@ -397,8 +408,8 @@ included. The first record after reset carries 0.
 
 - A record is closed where the engine decides to write or to drop it, once
   for each closure. A visit that closes nothing numbers nothing: a visit of a
-  stopped channel, a visit without a dump, and a visit that applies a channel
-  command.
+  stopped channel, a visit without a dump, and a visit that applies a start or
+  a stop.
 - The number advances at the record's last step, whether the record was
   written or dropped, and word 3 carries the number from before the advance.
   The number is reset by ``rst_n`` with every other ``clk`` register.
@@ -415,12 +426,13 @@ included. The first record after reset carries 0.
   cycles), and of about 2.7 s with 1 ms integrations.
 
 For example, three records delivered after reset carry 0, 1 and 2. The
-processor then holds ``meas_ready`` low. The buffer takes records 3 to 66
-(64 records, 256 words), and the engine drops the next five closures, which
-carry the numbers 67 to 71 and advance ``MEAS_DROPS`` by 5. Once
-``meas_ready`` is high again and the buffer has room, the next record that
-the engine writes carries 72. The processor receives 3 to 66 in order, then
-72: 72 - 66 - 1 = 5 records were dropped, the step of ``MEAS_DROPS``.
+processor then holds ``meas_ready`` low while 69 more closures happen. The
+buffer takes records 3 to 67 (65 records, 260 words), and the engine drops
+the next four closures, which carry the numbers 68 to 71 and advance
+``MEAS_DROPS`` by 4. Once ``meas_ready`` is high again and the buffer has
+room, the next record that the engine writes carries 72. The processor
+receives 3 to 67 in order, then 72: 72 - 67 - 1 = 4 records were dropped, the
+step of ``MEAS_DROPS``.
 
 No port, register, timing or ring address changes with the record number.
 
@@ -476,9 +488,29 @@ A result frame is answered:
   read-only or engine-owned register, or a bad command value);
 - aborted, if ``rst_n`` was asserted while the access was in progress.
 
-A result can be fetched any number of times until the next access is
-accepted. An access is applied at most once, and done is reported only after
-it was applied.
+Every answer but done carries data 0. A result can be fetched any number of
+times until the next access is accepted. An access is applied at most once,
+and done is reported only after it was applied.
+
+An accepted access is done, and a result frame that reaches the node from
+then on is answered done, within these times, counted in ``ring_clk`` cycles
+from the cycle in which the node accepted it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Longest time to done
+   * - Any register read or write that does not wait
+     - 6 cycles
+   * - A ``CH_`` write or ``CH_COMMAND`` behind a queued command
+     - 870 cycles at 24 channels, 2,560 at 72 (the queued command is applied
+       within one engine round)
+   * - A code SRAM read or write (``CODE_CTRL``)
+     - 30 cycles at 24 channels, 65 at 72 (the feeder's reads go first, and
+       it holds at most two requests of each E1 channel in that time)
+   * - A loop SRAM read (``LOOP_CTRL``)
+     - 8 cycles
 
 Resets and the ring
 ~~~~~~~~~~~~~~~~~~~
@@ -490,10 +522,16 @@ the reset the node answers retry until the ``clk`` side has finished any such
 access and gone idle.
 
 While ``rst_n`` is asserted, and until the ``clk`` side has left reset, the
-node answers retry. An access in progress when ``rst_n`` is asserted is
-reported aborted. Every ``clk`` register has then returned to its reset
-value. A code SRAM write that was in progress may or may not have reached the
-SRAM.
+node answers write and read requests with retry. A result frame gets the
+outcome of the access in progress (aborted, or done for an access applied
+before) once the node has seen the reset, within three ``ring_clk`` cycles of
+its assertion. Every ``clk`` register has then returned to its reset value.
+A code SRAM write that was in progress is either written whole, at its own
+address, or not at all, and every other word keeps its contents.
+
+After the release of ``ring_rst_n`` the first word that counts is sampled at
+the third rising edge of ``ring_clk`` and is taken as a header. A frame cut by
+``ring_rst_n`` must not be continued after it.
 
 Each reset must be held for at least 82.06 ns, three ``ring_clk`` periods plus
 three ``clk`` periods, so that both sides see it.
@@ -605,7 +643,8 @@ written. Addresses not listed answer error.
      - ``CH_CODE_CHIP``
      - RW
      - 0
-     - [13:0] code chip count
+     - [13:0] code chip count, below ``LEN`` (a start with a larger one is
+       forbidden, and what the channel then does is free)
    * - 0x02D, 0x02E
      - ``CH_CODE_FREQ``
      - RW
@@ -670,7 +709,9 @@ written. Addresses not listed answer error.
      - Loop SRAM word bits [15:0] to [63:48]
 
 Gains reset to ``CAR_KP`` 9, ``CAR_KI`` 13, ``FLL_K`` 27, ``SUB_KP`` 31,
-``SUB_KI`` 37, ``CODE_KP`` 31 and ``CODE_KI`` 37 in both bands.
+``SUB_KI`` 37, ``CODE_KP`` 31 and ``CODE_KI`` 37 in both bands. A closure
+uses one value of each gain. A gain written while a closure is under way takes
+effect in that closure or in the channel's next one.
 
 Channel commands
 ~~~~~~~~~~~~~~~~
@@ -683,18 +724,21 @@ been applied, so its result stays retry for up to one engine round. The
 engine applies the command in the channel's visit and records the outcome in
 ``CMD_STATUS``. From the queueing until then, ``CMD_STATUS`` shows the new
 channel with result 0. A channel number not below the channel count is
-refused at once, without queueing. Only bits [1:0] of ``CH_COMMAND`` are read,
+refused at once, without queueing: the write is reported done, and
+``CMD_STATUS`` shows that channel with result refused. Only bits [1:0] of
+``CH_COMMAND`` are read,
 while ``CODE_CTRL`` and ``LOOP_CTRL`` compare their whole value.
 
 - Start is refused if the channel is active, if the channel number is not
   below the channel count, if an E1 code number is above 23 (the field is
   ignored on E5a), or if the start
   index lies fewer than 128 or 32,768 or more samples after the index of the
-  last accepted sample at the time of the visit. Otherwise the engine loads
+  last accepted sample at the time of the visit (the window's edges are free
+  by one sample). Otherwise the engine loads
   the channel's band, code, phases, frequency words and E5a registers, clears
   any dump and pending frequency words left from earlier, arms the channel
   with the start index, and writes the channel's loop state with the three
-  frequency words as integrators, the previous prompt invalid, and the
+  frequency words as integrators, the previous prompt 0 and invalid, and the
   channel active. A dump taken before a start is never used.
 - Stop is refused if the channel number is not below the channel count.
   Otherwise the channel stops, its dump and pending words are cleared, and
@@ -710,12 +754,15 @@ Where requests meet
    * - Requests
      - Outcome
    * - A ring channel command and the engine's update of that channel
-     - They never meet: the command is applied in the channel's visit, and
-       that visit does no update. A dump pending at a start or stop is
-       discarded.
+     - They never meet: a start or stop is applied in the channel's visit,
+       and that visit does no update. A dump pending at a start or stop is
+       discarded. A refused command changes nothing, and its visit reads and
+       closes the dump as any other, so commands written back to back never
+       delay a dump read beyond one round.
    * - A ring access to a code SRAM and the code feeder's reads
-     - The feeder goes first. The ring access waits for a free cycle, which
-       comes within a few cycles, and its result stays retry until then.
+     - The feeder goes first. The ring access waits for a cycle in which the
+       feeder has no read to issue, and its result stays retry until then
+       (Register ring gives the longest time).
    * - A ring read of the loop SRAM and the engine
      - The engine goes first. The read uses a cycle in which the engine does
        not access the SRAM. Ring writes to the loop SRAM are refused.
@@ -750,8 +797,11 @@ same cycle.
 
 After ``rst_n``: every channel is stopped, the engine starts a new round at
 channel 0, the measurement buffer is empty, the record number and the sample
-index restart at 0, and every register takes its reset value. The code SRAMs keep their contents,
-and the loop SRAM is ignored until each channel is started again. The ring
+index restart at 0, and every register takes its reset value. The code SRAMs
+keep their contents, since the registers that drive their inputs change only
+at clock edges. The contents of the loop and measurement SRAMs are discarded:
+the loop SRAM is ignored until each channel is started again, and the
+measurement buffer starts empty. The ring
 node keeps running and answers retry until the ``clk`` side is out of reset.
 
 After ``ring_rst_n``: the ring node drops any frame it was passing, forgets

@@ -102,13 +102,17 @@ largest size 6,912 cycles (51 us), far less than the 1 ms of the shortest
 integration. A channel dumps at most once in 4,092 samples (16,368
 cycles), because its code frequency is below one chip a sample. So the engine
 reads every dump within one round, and its new frequency words reach the
-channel long before the next epoch, where they take effect. An update thus
+channel long before the next epoch, where they take effect. A visit that
+applies a start or a stop reads no dump, and neither leaves one to read. A
+refused command changes nothing, so its visit reads the dump as any other,
+and no sequence of commands can hold a dump beyond one round. An update thus
 always applies from the epoch after the dump it came from, which makes the
 loops deterministic and lets the reference model ignore cycle timing.
 
 The engine is the only writer of a channel's NCO words and loop state. Ring
-commands for a channel are queued and applied in that channel's visit, which
-then does no update, so a ring command can never meet a loop update.
+commands for a channel are queued and applied in that channel's visit. A
+visit that applies a start or a stop does no update, so a ring command can
+never meet a loop update.
 
 Loop state takes three 64-bit words a channel (carrier, subcarrier and code
 integrators, the previous prompt and two flags), 144 words at 48 channels and
@@ -225,7 +229,12 @@ its net is built as a tree at placement, on the registers' final places: the
 loads are split at the median of the longer side into two or four groups,
 level by level, until a group holds at most six loads within 200 um, with a
 buffer at the middle of each group and a repeater every 400 um of branch,
-and the tiles' reset pins have a net of their own. A reset must last three
+and the tiles' reset pins have a net of their own. The registers that drive
+a code SRAM's enable, write, address and data change only at clock edges, and
+reload their idle values at the first edge in reset, so an assertion of
+``rst_n`` in mid-write can only let the write through whole or stop it. The
+loop and measurement SRAMs' input registers are cleared at once, because
+their contents are discarded at a reset. A reset must last three
 ``ring_clk`` periods plus three
 ``clk`` periods (82.06 ns), so that each side's synchronizers and the other
 side's view of its ready level have changed before it ends.
