@@ -464,9 +464,9 @@ def main():
         own_ties[point] = {'new': net}
     for index, point in enumerate(sorted(gates)):
         master, inputs, output = gates[point]
-        net = 'gate_%d' % index
+        net = 'gate_%d_out' % index
         inputs[output] = {'new': net}
-        plan['cells'].append({'name': net, 'master': master, 'pins': inputs})
+        plan['cells'].append({'name': 'gate_%d' % index, 'master': master, 'pins': inputs})
         gates[point] = {'new': net}
     for name in sorted(copied):
         inst = new.instances[name]
