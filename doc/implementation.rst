@@ -193,3 +193,26 @@ The stage ran in about 20 s from the routed database to the extracted ECO,
 and the GDS merge and fill took another 7.5 minutes, against 21 minutes for
 release 1.2.2's top from synthesis to GDS (R30). Every figure of release
 1.2.2 stayed within a picosecond: setup +0.376 ns, hold +0.077 ns.
+
+Repairs of release 1.3's block
+------------------------------
+
+The repaired block is release 1.3's routed block with a second functional
+ECO, made the same way on top of the first (``eco/repairs``). Its patch is
+small in function but touches 79 registers: the four code SRAM input
+registers of the feeder and the register file now take their reset at a clock
+edge. Copying the new synthesis's cones whole would have added about 1,350
+cells, since synthesis folds the reset into the data logic differently each
+time, and left the new gates weak and far from their registers. So the plan
+takes every net that the routed start already has by value, and where a
+register's new data input equals its old data input gated by its old reset,
+it adds one gate beside the register on those two nets and a tie cell at its
+reset pin. The patch is then 168 cells (79 gates, 79 tie cells and 10 for the
+engine's visit decision), 6 cells are swept, no repair buffer is needed, and
+setup and hold read as before the change (R33).
+
+The reset that the new gates take is the register's own leaf of the reset
+tree, so it arrives as a data input within the cycle, with over 2 ns to spare.
+A reset asserted within the setup and hold window of these registers at the
+edge that issues a write can still leave them in a mixed state for one cycle,
+as at any register whose input follows an asynchronously cleared one.
