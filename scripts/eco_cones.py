@@ -195,6 +195,9 @@ class Evaluator:
             return 'PORT:' + pin
         return 'OUT:%s/%s' % (inst, pin)
 
+    def leaf_value(self, name):
+        return leaf_value(name)
+
     def is_combinational(self, inst):
         master = self.netlist.instances[inst]['master']
         cell = self.cells.get(master)
@@ -213,7 +216,7 @@ class Evaluator:
                 raise SystemExit('eco_cones: net %s has no driver' % current)
             inst, pin = driver
             if inst is None or not self.is_combinational(inst):
-                self.values[current] = leaf_value(self.leaf(driver))
+                self.values[current] = self.leaf_value(self.leaf(driver))
                 stack.pop()
                 continue
             connections = self.netlist.instances[inst]['pins']
@@ -236,6 +239,31 @@ class Evaluator:
             self.values[current] = result
             stack.pop()
         return self.values[net]
+
+
+class Exhaustive(Evaluator):
+    """Values of every assignment of a few leaves, one bit each."""
+
+    def __init__(self, netlist, cells, leaves):
+        super().__init__(netlist, cells)
+        size = 1 << len(leaves)
+        self.mask = (1 << size) - 1
+        self.patterns = {}
+        for index, name in enumerate(leaves):
+            run = 1 << index
+            pattern = ((1 << run) - 1) << run
+            length = 2 * run
+            while length < size:
+                pattern |= pattern << length
+                length *= 2
+            self.patterns[name] = pattern & self.mask
+
+    def leaf_value(self, name):
+        return self.patterns[name]
+
+
+# Largest cone, in leaves, whose reuse is proved over every assignment
+EXHAUSTIVE_LEAVES = 20
 
 
 def endpoints(netlist, cells):
@@ -261,6 +289,9 @@ class Reuse:
     left out, so that tie cells are copied beside their loads."""
 
     def __init__(self, layout, cells):
+        self.layout = layout
+        self.cells = cells
+        self.rejected = 0
         self.evaluator = Evaluator(layout, cells)
         self.table = {}
         for net, (inst, pin) in layout.drivers.items():
@@ -272,9 +303,23 @@ class Reuse:
         self.found = {}
 
     def find(self, evaluator, net):
+        """The start's net equal to a new net, proved over every assignment of
+        its leaves; a cone of more leaves is copied rather than trusted to
+        random values."""
         if net not in self.found:
             support = frozenset(evaluator.support(net))
-            self.found[net] = self.table.get((evaluator.value(net), support)) if support else None
+            hit = self.table.get((evaluator.value(net), support)) if support else None
+            if hit and len(support) > EXHAUSTIVE_LEAVES:
+                self.rejected += 1
+                hit = None
+            if hit:
+                leaves = sorted(support)
+                new_value = Exhaustive(evaluator.netlist, self.cells, leaves).value(net)
+                layout_net = self.layout.instances[hit[0]]['pins'][hit[1]]
+                if Exhaustive(self.layout, self.cells, leaves).value(layout_net) != new_value:
+                    self.rejected += 1
+                    hit = None
+            self.found[net] = hit
         return self.found[net]
 
 
@@ -525,7 +570,8 @@ def main():
         report.write('patch cells: %d\n' % (len(plan['cells']) + len(new_registers)))
         if reuse is not None:
             taken = sorted({'%s/%s' % hit for hit in reuse.found.values() if hit})
-            report.write('nets taken from the database: %d\n' % len(taken))
+            report.write('nets taken from the database: %d (%d matches by random values not taken)\n'
+                         % (len(taken), reuse.rejected))
             for name in taken:
                 report.write('  %s\n' % name)
     print('eco_cones: %d changed endpoints, %d new registers, %d copied cells, %d patch cells'
