@@ -1,14 +1,15 @@
 diff -ru a/rtl/engine/trk_loop_engine.sv b/rtl/engine/trk_loop_engine.sv
 --- a/rtl/engine/trk_loop_engine.sv
 +++ b/rtl/engine/trk_loop_engine.sv
-@@ -275,7 +275,9 @@
+@@ -275,7 +275,10 @@
        visit_start <= command_here && command_op == 2'd1 && !start_refused;
        visit_stop <= command_here && command_op == 2'd2;
        visit_refused <= command_here && command_op != 2'd2 && (command_op != 2'd1 || start_refused);
 -      visit_closure <= !command_here && modes[0].active;
 +      // A refused command changes nothing, so its visit reads the dump of an
-+      // active channel as any other; only a stop (or a start) applied takes the visit
-+      visit_closure <= modes[0].active && !(command_here && (command_op == 2'd2 || (command_op == 2'd1 && !start_refused)));
++      // active channel as any other. A start on an active channel is refused,
++      // so only a stop takes such a visit.
++      visit_closure <= modes[0].active && !(command_here && command_op == 2'd2);
      end
    end
  
