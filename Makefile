@@ -249,8 +249,8 @@ route-eco-top: $(B)/sunfish_trk/route_eco.def
 # top's constraints of each mode, its parasitics at each corner's RC, the figures
 # that the integration notes quote, and a list of the files and their sums
 HANDOFF := build/handoff
-# The release's block is the changed block of the record number's ECO
-HANDOFF_TOP := $(B)/sunfish_trk_record_number
+# The block handed off is the repaired block, the changed block of the repairs' ECO
+HANDOFF_TOP := $(B)/sunfish_trk_repairs
 HANDOFF_WORK := $(HANDOFF_TOP)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift

@@ -144,17 +144,21 @@ start = "build/flow/sunfish_trk_record_number/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
 except = [
-    "_19026_",
+    "_22579_",
+    "_21972_",
+    "_21973_",
     "_33701_",
     "_31849_",
+    "_22578_",
+    "_21971_",
     "_33700_",
     "_31848_",
     "_33699_",
 ]
 reason = "the repairs' functional ECO: dead cells of the old cones removed"
 
-# The ECO's own targets. The patch is 168 cells (cones.rpt of the ECO stage,
-# run R33), so at most 336 cells may be added, fill left out; no start cell
+# The ECO's own targets. The patch is 207 cells (cones.rpt of the ECO stage,
+# run R33), so at most 414 cells may be added, fill left out; no start cell
 # moves, and the die is release 1.3's.
 [[goal]]
 figure = "cells_moved"
@@ -162,7 +166,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 336
+max = 414
 
 [[goal]]
 figure = "die_width_um"
