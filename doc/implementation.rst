@@ -207,9 +207,13 @@ time, and left the new gates weak and far from their registers. So the plan
 takes every net that the routed start already has by value, and where a
 register's new data input equals its old data input gated by its old reset,
 it adds one gate beside the register on those two nets and a tie cell at its
-reset pin. The patch is then 168 cells (79 gates, 79 tie cells and 10 for the
-engine's visit decision), 6 cells are swept, no repair buffer is needed, and
-setup and hold read as before the change (R33).
+reset pin. A net of the start is taken only where its cone equals the new
+one over every assignment of their leaves (at most 20), since random values
+had matched nets that differ on 2 of 4,096 assignments. The patch is then 207
+cells: 79 gates, 79 tie cells, and 49 for the engine's visit decision and
+five endpoints whose cones the new synthesis built from other leaves. Ten
+cells are swept, repair adds 7 buffers, and setup and hold read as before the
+change (R33).
 
 The reset that the new gates take is the register's own leaf of the reset
 tree, so it arrives as a data input within the cycle, with over 2 ns to spare.
