@@ -27,6 +27,20 @@ sunfish_trk_record_number,setup_slack_ns,0.375741
 sunfish_trk_record_number,synth_cells,20471
 sunfish_trk_record_number,timed_endpoints,26866
 sunfish_trk_record_number,wire_length_um,2.88087e+06
+sunfish_trk_repairs,bench_loop_close_cycles,34
+sunfish_trk_repairs,cell_area_um2,521498
+sunfish_trk_repairs,core_area_um2,6.8355e+06
+sunfish_trk_repairs,die_area_um2,6.90492e+06
+sunfish_trk_repairs,excepted_endpoints,232
+sunfish_trk_repairs,exceptions,16
+sunfish_trk_repairs,hold_slack_ns,0.077177
+sunfish_trk_repairs,max_delays_ns,67.352
+sunfish_trk_repairs,period_ns,7.352
+sunfish_trk_repairs,power_mw,267.122
+sunfish_trk_repairs,setup_slack_ns,0.375262
+sunfish_trk_repairs,synth_cells,20504
+sunfish_trk_repairs,timed_endpoints,26708
+sunfish_trk_repairs,wire_length_um,2.88841e+06
 trk_tile,bench_loop_close_cycles,34
 trk_tile,cell_area_um2,393892
 trk_tile,core_area_um2,605551
