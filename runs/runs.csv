@@ -117,3 +117,5 @@ R32,trk_tile,1,bd4a659,signoff,0.735,0.000,0.039,,0,393892,14780,"release 1.3 fr
 R32,sunfish_trk,1,bd4a659,signoff,0.376,0.000,0.077,,0,517841,28120,"release 1.2.2's top rebuilt in the release run of 1.3: SIGNOFF PASS, 31 passed; GDS equal to release 1.2.2's (start check)"
 R32,sunfish_trk_record_number,1,bd4a659+eco,signoff,0.376,0.000,0.077,,0,519739,28214,"release 1.3's changed block (--release): SIGNOFF PASS, 32 passed, frozen, goals and record among them; files equal to R30's; own checks pass; cells: sign-off's placed_cells, 28,105 for release 1.2.2"
 R33,sunfish_trk_repairs,1,bd4a659+eco,signoff,0.375,0.000,0.077,,0,521498,28418,"repairs ECO on release 1.3's routed block: 207 patch cells, 214 added, 10 removed, 0 moved; whole run with --record: SIGNOFF PASS sunfish_trk_repairs, 31 passed; own checks pass; strict antenna deck no marker"
+R34,trk_tile,1,bd4a659,signoff,0.735,0.000,0.039,,0,393892,14780,"make signoff from a clean clone (6448110, after 2aac4a3): SIGNOFF PASS, 29 passed; GDS that of releases 1.2.2 and 1.3"
+R34,sunfish_trk_repairs,1,bd4a659+eco,signoff,0.375,0.000,0.077,,0,521498,28418,"make signoff from a clean clone (6448110): SIGNOFF PASS sunfish_trk_repairs, 32 passed, record included; GDS, DEF and netlist equal to R33's; own checks pass"
