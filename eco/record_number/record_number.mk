@@ -85,38 +85,8 @@ $(ECO_RN_OUT)/eco.odb: $(ECO_RN_OUT)/eco.stamp
 .PHONY: eco-top-record-number
 eco-top-record-number: $(ECO_RN_OUT)/eco.odb
 
-# Hand-off files of the changed block, as for the top: database, DEF, netlist,
-# SDC and SPEF, then the GDS with every cell's own layout merged in and filled
-$(ECO_RN_OUT)/final.stamp: $(ECO_RN_OUT)/eco.odb FORCE
-	$(call stamp,$(ECO_RN_OUT)/eco.odb flow/run_final.tcl flow/lib/read.tcl flow/lib/route.tcl constraints/sunfish_trk.func.sdc)
-
-$(ECO_RN_OUT)/final.def $(ECO_RN_OUT)/final.odb $(ECO_RN_OUT)/final.v $(ECO_RN_OUT)/final.sdc $(ECO_RN_OUT)/final.spef &: $(ECO_RN_OUT)/final.stamp
-	$(eco_rn_env) FLOW_STAGE=eco $(call run_pnr,flow/run_final.tcl,$(ECO_RN_OUT)/final.log)
-
-$(ECO_RN_OUT)/merged.stamp: $(ECO_RN_OUT)/final.def $(GDS_sunfish_trk) FORCE
-	$(call stamp,$(ECO_RN_OUT)/final.def flow/merge_gds.py $(GDS_sunfish_trk) $(PLATFORM)/sg13g2.lyt $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_sunfish_trk))
-
-$(ECO_RN_OUT)/merged.gds: $(ECO_RN_OUT)/merged.stamp
-	klayout -zz -r flow/merge_gds.py -rd def_file=$(ECO_RN_OUT)/final.def -rd lyt=$(PLATFORM)/sg13g2.lyt \
-		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_sunfish_trk)" -rd gds="$(GDS_sunfish_trk)" -rd out=$@ \
-		> $(ECO_RN_OUT)/gds.log 2>&1 || (tail -n 20 $(ECO_RN_OUT)/gds.log; exit 1)
-	@tail -n 1 $(ECO_RN_OUT)/gds.log
-
-$(ECO_RN_OUT)/fill.stamp: $(ECO_RN_OUT)/merged.gds FORCE
-	$(call stamp,$(ECO_RN_OUT)/merged.gds flow/fill_gds.py,$(FILL_sunfish_trk) / $(FILL_MACROS_sunfish_trk))
-
-$(ECO_RN_OUT)/final.gds: $(ECO_RN_OUT)/fill.stamp
-	klayout -zz -r flow/fill_gds.py -rd gds=$(ECO_RN_OUT)/merged.gds -rd out=$@ -rd layers="$(FILL_sunfish_trk)" \
-		-rd macros="$(FILL_MACROS_sunfish_trk)" -rd straps= \
-		> $(ECO_RN_OUT)/fill.log 2>&1 || (tail -n 20 $(ECO_RN_OUT)/fill.log; exit 1)
-	@grep "^fill:" $(ECO_RN_OUT)/fill.log
-
-$(ECO_RN_OUT)/views/lef.stamp: $(ECO_RN_OUT)/final.def FORCE
-	$(call stamp,$(ECO_RN_OUT)/final.def flow/run_abstract.tcl flow/lib/read.tcl flow/lib/route.tcl $(TECH_LEF) $(CELL_LEF) $(LAYOUT_LEFS_sunfish_trk))
-
-$(ECO_RN_OUT)/views/sunfish_trk.lef: $(ECO_RN_OUT)/views/lef.stamp
-	@mkdir -p $(@D)
-	$(eco_rn_env) FLOW_VIEWS=$(ECO_RN_OUT)/views FLOW_VIEW=lef $(call run_pnr,flow/run_abstract.tcl,$(ECO_RN_OUT)/views/lef.log)
+# Hand-off files of the changed block (eco/layout_rules.mk)
+$(eval $(call eco_layout_rules,$(ECO_RN_OUT),eco_rn_env))
 
 .PHONY: eco-final eco-gds
 eco-final: $(ECO_RN_OUT)/final.def $(ECO_RN_OUT)/views/sunfish_trk.lef

@@ -83,38 +83,8 @@ $(ECO_RP_OUT)/eco.odb: $(ECO_RP_OUT)/eco.stamp
 .PHONY: repairs-eco
 repairs-eco: $(ECO_RP_OUT)/eco.odb
 
-# Hand-off files of the changed block, then its GDS with every cell's own
-# layout merged in and filled
-$(ECO_RP_OUT)/final.stamp: $(ECO_RP_OUT)/eco.odb FORCE
-	$(call stamp,$(ECO_RP_OUT)/eco.odb flow/run_final.tcl flow/lib/read.tcl flow/lib/route.tcl constraints/sunfish_trk.func.sdc)
-
-$(ECO_RP_OUT)/final.def $(ECO_RP_OUT)/final.odb $(ECO_RP_OUT)/final.v $(ECO_RP_OUT)/final.sdc $(ECO_RP_OUT)/final.spef &: $(ECO_RP_OUT)/final.stamp
-	$(eco_rp_env) FLOW_STAGE=eco $(call run_pnr,flow/run_final.tcl,$(ECO_RP_OUT)/final.log)
-
-$(ECO_RP_OUT)/merged.stamp: $(ECO_RP_OUT)/final.def $(GDS_sunfish_trk) FORCE
-	$(call stamp,$(ECO_RP_OUT)/final.def flow/merge_gds.py $(GDS_sunfish_trk) $(PLATFORM)/sg13g2.lyt $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_sunfish_trk))
-
-$(ECO_RP_OUT)/merged.gds: $(ECO_RP_OUT)/merged.stamp
-	klayout -zz -r flow/merge_gds.py -rd def_file=$(ECO_RP_OUT)/final.def -rd lyt=$(PLATFORM)/sg13g2.lyt \
-		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_sunfish_trk)" -rd gds="$(GDS_sunfish_trk)" -rd out=$@ \
-		> $(ECO_RP_OUT)/gds.log 2>&1 || (tail -n 20 $(ECO_RP_OUT)/gds.log; exit 1)
-	@tail -n 1 $(ECO_RP_OUT)/gds.log
-
-$(ECO_RP_OUT)/fill.stamp: $(ECO_RP_OUT)/merged.gds FORCE
-	$(call stamp,$(ECO_RP_OUT)/merged.gds flow/fill_gds.py,$(FILL_sunfish_trk) / $(FILL_MACROS_sunfish_trk))
-
-$(ECO_RP_OUT)/final.gds: $(ECO_RP_OUT)/fill.stamp
-	klayout -zz -r flow/fill_gds.py -rd gds=$(ECO_RP_OUT)/merged.gds -rd out=$@ -rd layers="$(FILL_sunfish_trk)" \
-		-rd macros="$(FILL_MACROS_sunfish_trk)" -rd straps= \
-		> $(ECO_RP_OUT)/fill.log 2>&1 || (tail -n 20 $(ECO_RP_OUT)/fill.log; exit 1)
-	@grep "^fill:" $(ECO_RP_OUT)/fill.log
-
-$(ECO_RP_OUT)/views/lef.stamp: $(ECO_RP_OUT)/final.def FORCE
-	$(call stamp,$(ECO_RP_OUT)/final.def flow/run_abstract.tcl flow/lib/read.tcl flow/lib/route.tcl $(TECH_LEF) $(CELL_LEF) $(LAYOUT_LEFS_sunfish_trk))
-
-$(ECO_RP_OUT)/views/sunfish_trk.lef: $(ECO_RP_OUT)/views/lef.stamp
-	@mkdir -p $(@D)
-	$(eco_rp_env) FLOW_VIEWS=$(ECO_RP_OUT)/views FLOW_VIEW=lef $(call run_pnr,flow/run_abstract.tcl,$(ECO_RP_OUT)/views/lef.log)
+# Hand-off files of the changed block (eco/layout_rules.mk)
+$(eval $(call eco_layout_rules,$(ECO_RP_OUT),eco_rp_env))
 
 .PHONY: repairs-final repairs-gds
 repairs-final: $(ECO_RP_OUT)/final.def $(ECO_RP_OUT)/views/sunfish_trk.lef
