@@ -470,7 +470,7 @@ def main():
         for point in changed:
             inst, pin = point.split('/', 1)
             reset = '%s/RESET_B' % inst
-            if pin != 'D' or inst in new_registers or reset not in changed or not new_eval.support(new_points[reset]) == set():
+            if pin != 'D' or inst in new_registers or reset not in changed or new_eval.support(new_points[reset]):
                 continue
             before = old_eval.value(old_points[point])
             after = new_eval.value(new_points[point])
@@ -497,7 +497,7 @@ def main():
             if driver and driver[0] in copied and not new_eval.support(net):
                 own_ties[point] = driver
         for driver in set(own_ties.values()):
-            if driver[1] and new.instances[driver[0]]['pins'][driver[1]] not in read:
+            if new.instances[driver[0]]['pins'][driver[1]] not in read:
                 copied.discard(driver[0])
 
     plan = {'cells': [], 'registers': [], 'endpoints': []}
