@@ -71,7 +71,17 @@ if {[llength $::eco_registers]} {
     set like [dict get [lindex $::eco_plan_registers 0 2] CLK like]
     set clock_leaves [eco_clock_leaves $::eco_registers $like $cts_cluster_size ${::eco_prefix}_clock_leaf]
     set like_inst [eco_find_inst [lindex [split $like /] 0]]
-    eco_join_leaves $::eco_registers RESET_B [[$like_inst findITerm RESET_B] getNet] $cts_cluster_size
+    # Each reset pin joins the tree that the plan names for it: the block's
+    # reset, or the tie of registers that take none
+    set reset_likes [dict create]
+    foreach cell $::eco_plan_registers inst $::eco_registers {
+        set pins [lindex $cell 2]
+        if {[dict exists $pins RESET_B like]} { dict lappend reset_likes [dict get $pins RESET_B like] $inst }
+    }
+    dict for {reset_like flops} $reset_likes {
+        set reset_pin [split $reset_like /]
+        eco_join_leaves $flops RESET_B [[[eco_find_inst [lindex $reset_pin 0]] findITerm [lindex $reset_pin 1]] getNet] $cts_cluster_size
+    }
     eco_join_leaves $::eco_registers SCE [[$like_inst findITerm SCE] getNet] $cts_cluster_size
     set chain [eco_stitch $::eco_registers $scan_chains_clk]
 }
