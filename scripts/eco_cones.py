@@ -136,6 +136,29 @@ def match_renamed(old, new, cells):
     return pairs
 
 
+def match_start(layout, netlists, cells):
+    """Registers that the routed start holds under another kind's suffix, since
+    an earlier ECO kept their names, take the start's names in each netlist.
+    Returns the pairs."""
+    pairs = []
+    for netlist in netlists:
+        start_only = {}
+        for name, inst in layout.instances.items():
+            if name not in netlist.instances and cells[inst['master']]['sequential']:
+                start_only.setdefault(register_base(name), []).append(name)
+        for name in sorted(netlist.instances):
+            inst = netlist.instances[name]
+            if name in layout.instances or not cells[inst['master']]['sequential']:
+                continue
+            names = start_only.get(register_base(name), [])
+            if len(names) > 1:
+                raise SystemExit('eco_cones: register %s matches %s of the start' % (name, ' '.join(names)))
+            if names:
+                netlist.rename(name, names[0])
+                pairs.append((name, names[0]))
+    return pairs
+
+
 def expression(function):
     """A Liberty function as a Python expression on integers of PATTERNS bits."""
     text = function.replace('!', '~').replace('*', '&').replace('+', '|')
@@ -398,7 +421,10 @@ def main():
     parser.add_argument('--reuse', metavar='NETLIST',
                         help='take nets of the routed start, whose netlist this is, by value, rather than copy their cones')
     parser.add_argument('--gates', action='store_true',
-                        help='with --reuse, a reset moved to the data input takes one gate beside the register')
+                        help='with --reuse, a reset moved to the data input, or a new register that gates the data input, '
+                             'takes one gate beside the register')
+    parser.add_argument('--start-names', action='store_true',
+                        help='with --reuse, registers take the names that the routed start gives them')
     parser.add_argument('--support', action='store_true',
                         help='an endpoint whose cone reads other leaves is changed, whatever its values')
     args = parser.parse_args()
@@ -407,6 +433,11 @@ def main():
     old = Netlist(args.old, cells)
     new = Netlist(args.new, cells)
     renamed = match_renamed(old, new, cells) if args.renamed else []
+    layout = Netlist(args.reuse, cells, port_assigns=True) if args.reuse else None
+    if args.start_names:
+        if layout is None:
+            raise SystemExit('eco_cones: --start-names needs --reuse')
+        renamed += match_start(layout, (old, new), cells)
     old_eval = Evaluator(old, cells)
     new_eval = Evaluator(new, cells)
     old_points = endpoints(old, cells)
@@ -452,7 +483,6 @@ def main():
 
     reuse = None
     if args.reuse:
-        layout = Netlist(args.reuse, cells, port_assigns=True)
         reuse = Reuse(layout, cells)
 
     # With --gates, a register's data input that now follows its old value
@@ -467,9 +497,39 @@ def main():
             driver = layout.drivers[layout.instances[inst]['pins'][pin]]
             return {'port': driver[1]} if driver[0] is None else {'inst': driver[0], 'pin': driver[1]}
 
+        # A data input that now also needs a new register's output takes one
+        # gate beside the register: an AND on its old data net and the new
+        # output (a write that waits for its word to be held), or a mux that
+        # keeps the register's value while the new output is set (a word held
+        # for a write)
+        leaf_nets = {}
+        for name in new_registers:
+            for leaf_pin, net in new.instances[name]['pins'].items():
+                if cells[new.instances[name]['master']]['pins'].get(leaf_pin) == 'output':
+                    leaf_nets['OUT:%s/%s' % (name, leaf_pin)] = net
+        for point in changed:
+            inst, pin = point.split('/', 1)
+            if pin != 'D' or inst in new_registers or point not in old_points:
+                continue
+            added = new_eval.support(new_points[point]) & new_leaves
+            if len(added) != 1:
+                continue
+            leaf = next(iter(added))
+            before = old_eval.value(old_points[point])
+            after = new_eval.value(new_points[point])
+            enable = new_eval.value(leaf_nets[leaf])
+            own = new_eval.leaf_value('OUT:%s/Q' % inst)
+            if after == before & enable and after != before:
+                gates[point] = ('sg13g2_and2_1', {'A': layout_net(inst, 'D'), 'B': {'new': leaf_nets[leaf]}}, 'X')
+            elif after == (before & ~enable & mask) | (own & enable) and after != before:
+                gates[point] = ('sg13g2_mux2_1', {'A0': layout_net(inst, 'D'), 'A1': {'inst': inst, 'pin': 'Q'},
+                                                  'S': {'new': leaf_nets[leaf]}}, 'X')
+
         for point in changed:
             inst, pin = point.split('/', 1)
             reset = '%s/RESET_B' % inst
+            if point in gates:
+                continue
             if pin != 'D' or inst in new_registers or reset not in changed or new_eval.support(new_points[reset]):
                 continue
             before = old_eval.value(old_points[point])
