@@ -129,6 +129,7 @@ def read_liberty(paths):
                             'state': register.args,
                             'clear': register.attributes.get('clear'),
                             'preset': register.attributes.get('preset'),
+                            'next_state': register.attributes.get('next_state'),
                         })
                 for kind in ('ff_bank', 'latch_bank', 'statetable'):
                     if group.children(kind):
