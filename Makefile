@@ -460,3 +460,4 @@ include scripts/checks.mk
 include eco/layout_rules.mk
 include eco/record_number/record_number.mk
 include eco/repairs/repairs.mk
+include eco/code_write/code_write.mk

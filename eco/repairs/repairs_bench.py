@@ -17,11 +17,11 @@ DESIGN = Path("designs/sunfish_trk_repairs.json")
 SOURCE = Path("build/eco/repairs/rtl")
 
 
-def write_files(path, rtl_root, datapaths):
-    """The design's RTL moved to rtl_root, the repaired bench and model, and the kit's models"""
-    data = json.loads(DESIGN.read_text())
-    rtl = [rtl_root / Path(name).relative_to(SOURCE) for name in data["files"]]
-    rtl_includes = [rtl_root / Path(name).relative_to(SOURCE) for name in data["inc"]]
+def write_files(path, design, source, rtl_root, datapaths):
+    """The design's RTL moved to rtl_root, the design's bench and model, and the kit's models"""
+    data = json.loads(design.read_text())
+    rtl = [rtl_root / Path(name).relative_to(source) for name in data["files"]]
+    rtl_includes = [rtl_root / Path(name).relative_to(source) for name in data["inc"]]
     bench = [Path(name) for name in data["bench"]["files"]]
     bench_includes = [Path(name) for name in data["bench"]["inc"]]
     record_sim.write_list(path, rtl + bench + record_sim.CELLS + record_sim.SRAMS, bench_includes + rtl_includes,
@@ -42,20 +42,23 @@ def size_verdict(log, datapaths):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out", type=Path)
-    parser.add_argument("--rtl", type=Path, default=SOURCE)
+    parser.add_argument("--design", type=Path, default=DESIGN, help="design file whose bench runs")
+    parser.add_argument("--source", type=Path, default=SOURCE, help="RTL folder that the design file names")
+    parser.add_argument("--rtl", type=Path, help="RTL folder to simulate, the design's own by default")
     parser.add_argument("--datapaths", type=int, choices=(1, 2, 3), default=1)
     parser.add_argument("--test", default="commands")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
+    args.rtl = args.rtl or args.source
 
     args.out.mkdir(parents=True, exist_ok=True)
     result = args.out / "result"
     result.unlink(missing_ok=True)
-    name = f"repairs_{args.test} {24 * args.datapaths} channels, seed {args.seed}, RTL {args.rtl}"
+    name = f"{args.design.stem.removeprefix('sunfish_trk_')}_{args.test} {24 * args.datapaths} channels, seed {args.seed}, RTL {args.rtl}"
     log = args.out / "sim.log"
     plusargs = [f"+test={args.test}", f"+seed={args.seed}"]
     try:
-        write_files(args.out / "files.f", args.rtl, args.datapaths)
+        write_files(args.out / "files.f", args.design, args.source, args.rtl, args.datapaths)
         status, seconds = record_sim.simulate("bench", args.out / "files.f", plusargs, log)
     except (OSError, ValueError, KeyError) as error:
         line = f"FAIL {name} | {type(error).__name__}: {error}"
