@@ -249,8 +249,8 @@ route-eco-top: $(B)/sunfish_trk/route_eco.def
 # top's constraints of each mode, its parasitics at each corner's RC, the figures
 # that the integration notes quote, and a list of the files and their sums
 HANDOFF := build/handoff
-# The block handed off is the repaired block, the changed block of the repairs' ECO
-HANDOFF_TOP := $(B)/sunfish_trk_repairs
+# The block handed off is the changed block of the code SRAM writes' ECO
+HANDOFF_TOP := $(B)/sunfish_trk_code_write
 HANDOFF_WORK := $(HANDOFF_TOP)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
@@ -429,11 +429,14 @@ congestion-picture: $(B)/sunfish_trk/grt.def
 
 # Every level from its sources to GDS and its hand-off views: the tile and its
 # sign-off, the top of release 1.2.2 with its own checks, release 1.3's block
-# (the record number's ECO), and on it the repairs' ECO, with its sign-off and
-# the own checks of the changed block. Every step runs, and the target fails
-# at the end if any of them failed. The sign-off of release 1.2.2's top and of
-# release 1.3's block ran here up to release 1.3 (signoff/sunfish_trk.toml and
-# signoff/sunfish_trk_record_number.toml, own-checks-record-number).
+# (the record number's ECO), the repaired block (the repairs' ECO), and on it
+# the code SRAM writes' ECO, with its sign-off and the own checks of the
+# changed block. Every step runs, and the target fails at the end if any of
+# them failed. The sign-off of release 1.2.2's top and of release 1.3's block
+# ran here up to release 1.3 (signoff/sunfish_trk.toml and
+# signoff/sunfish_trk_record_number.toml, own-checks-record-number), and that
+# of the repaired block up to a5ab527 (signoff/sunfish_trk_repairs.toml,
+# own-checks-repairs).
 SIGNOFF_OUT := build/signoff-layout
 SIGNOFF_CORES := 12
 SIGNOFF_FLAGS ?=
@@ -446,8 +449,9 @@ signoff:
 	$(MAKE) own-checks || failed=1; \
 	$(MAKE) eco-final eco-gds || exit 1; \
 	$(MAKE) repairs-final repairs-gds || exit 1; \
-	signoff run signoff/sunfish_trk_repairs.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sunfish_trk_repairs || failed=1; \
-	$(MAKE) own-checks-repairs || failed=1; \
+	$(MAKE) code-write-final code-write-gds || exit 1; \
+	signoff run signoff/sunfish_trk_code_write.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sunfish_trk_code_write || failed=1; \
+	$(MAKE) own-checks-code-write || failed=1; \
 	exit $$failed
 
 # Synthesis and the tile through placement, with its gates, the floorplan check

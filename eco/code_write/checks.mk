@@ -18,7 +18,7 @@ code-writes:
 
 # The repaired block's synthesized netlist, whose SRAM input registers all
 # follow the reset, and a small netlist with one fault a code SRAM, must fail
-code-writes-selftest:
+code-writes-selftest: $(ECO_RP_OUT)/synth.v
 	@mkdir -p $(CHECKS)/code_write/code_writes_selftest
 	@($(call code_writes,$(ECO_RP_OUT)/synth.v,$(CHECKS)/code_write/code_writes_selftest/repaired,--count $(SRAM_INPUTS_COUNT))) \
 		> $(CHECKS)/code_write/code_writes_selftest/repaired.log 2>&1; \

@@ -90,3 +90,12 @@ code-write-final: $(ECO_CW_OUT)/final.def $(ECO_CW_OUT)/views/sunfish_trk.lef
 code-write-gds: $(ECO_CW_OUT)/final.gds
 
 include $(ECO_CW)/checks.mk
+
+# The record number's own checks on this copy: the wrap at RTL with its failing
+# case, and the mutants of the engine's record logic
+code_write_record = RECORD_DESIGN=designs/sunfish_trk_code_write.json RECORD_SOURCE=$(ECO_CW_SRC) \
+	RECORD_CHECKS=$(CHECKS)/code_write/record
+
+.PHONY: code-write-record
+code-write-record: code-write-source
+	$(code_write_record) $(MAKE) --no-print-directory record-wrap record-wrap-selftest record-mutants
