@@ -217,6 +217,27 @@ change (R33).
 
 The reset that the new gates take is the register's own leaf of the reset
 tree, so it arrives as a data input within the cycle, with over 2 ns to spare.
-A reset asserted within the setup and hold window of these registers at the
-edge that issues a write can still leave them in a mixed state for one cycle,
-as at any register whose input follows an asynchronously cleared one.
+
+Code SRAM writes under a reset
+------------------------------
+
+The block handed off is the repaired block with a third functional ECO
+(``eco/code_write``), which makes a reset decide one register bit of a code
+SRAM write at most (specification, Clocks, resets and test). We hold the
+write's data where it already stands, in the register file's ``code_data``,
+so the nets from there to the six SRAMs stay as they are. Holding it in 64
+new registers of the feeder would have meant new data nets to all six SRAMs
+across the band, which repair rebuilt with over 400 buffers. The grant
+condition also stays as it was: ``write_pending`` is set from the register
+file's execute state, a cycle before the request, so it is already set when
+the first grant can come, and the feeder's read path, the block's tightest,
+keeps its logic and its loads.
+
+The plan then adds one gate beside each changed register on nets of the
+start: a mux beside each ``code_data`` register that keeps its value while
+``write_pending`` is set, and an AND gate beside ``sram_write`` on its old
+data net and ``write_pending``. With 15 new registers (``write_pending``,
+``write_address``, ``write_select``) and the SRAM pins' logic the patch is 214
+cells. 47 cells are swept, repair adds 73 buffers, and setup and hold read as
+in the repaired block (R35). The new registers take no reset, so their reset
+pins join the tie tree of the registers without one.

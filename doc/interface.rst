@@ -798,8 +798,8 @@ same cycle.
 After ``rst_n``: every channel is stopped, the engine starts a new round at
 channel 0, the measurement buffer is empty, the record number and the sample
 index restart at 0, and every register takes its reset value. The code SRAMs
-keep their contents, since the registers that drive their inputs change only
-at clock edges. The contents of the loop and measurement SRAMs are discarded:
+keep their contents, and a write in progress is written whole or not at all
+(Resets and the ring). The contents of the loop and measurement SRAMs are discarded:
 the loop SRAM is ignored until each channel is started again, and the
 measurement buffer starts empty. The ring
 node keeps running and answers retry until the ``clk`` side is out of reset.

@@ -229,12 +229,18 @@ its net is built as a tree at placement, on the registers' final places: the
 loads are split at the median of the longer side into two or four groups,
 level by level, until a group holds at most six loads within 200 um, with a
 buffer at the middle of each group and a repeater every 400 um of branch,
-and the tiles' reset pins have a net of their own. The registers that drive
-a code SRAM's enable, write, address and data change only at clock edges, and
-reload their idle values at the first edge in reset, so an assertion of
-``rst_n`` in mid-write can only let the write through whole or stop it. The
-loop and measurement SRAMs' input registers are cleared at once, because
-their contents are discarded at a reset. A reset must last three
+and the tiles' reset pins have a net of their own.
+
+Because the assertion of ``rst_n`` can fall anywhere in a ``clk`` cycle, it
+may decide one register bit of a code SRAM write and no more. The word of a
+ring write (its SRAM, address and data) is held from the first cycle of its
+request to the cycle after its grant, in registers that no reset changes
+while they hold it and that no reset or asynchronously cleared register
+reaches then. A single register bit, set at the grant, enables the write at
+the next edge, and it clears at the first edge in reset. A reset at any time
+therefore lets the write through whole, at its own address, or stops it, and
+no other word changes. The loop and measurement SRAMs' input registers are
+cleared at once, because their contents are discarded at a reset. A reset must last three
 ``ring_clk`` periods plus three
 ``clk`` periods (82.06 ns), so that each side's synchronizers and the other
 side's view of its ready level have changed before it ends.
