@@ -9,6 +9,11 @@ document gives both rules (Loop engine; Resets and the ring). We make them as
 one functional ECO on release 1.3's routed and filled block, so its placement,
 clock tree, power grid and routing stay as they are outside the change.
 
+The repaired block is the start of the code SRAM writes' ECO
+(``eco/code_write``), whose changed block is the one handed off. ``make
+signoff`` and CI build the repaired block but no longer sign it off or run
+its own checks; they did up to commit ``a5ab527``.
+
 Release 1.2.2's RTL, bench and model stay as they are. ``make repairs-source``
 copies them to ``build/eco/repairs`` and applies the record number's patches
 (``eco/record_number``), then these:
