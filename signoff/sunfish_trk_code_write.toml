@@ -136,8 +136,9 @@ reason = "held by the register file from the acknowledge until the next request,
 # The ECO keeps the repaired block's routed layout as it stands, but for the
 # cells that the patch adds and the cells that it leaves without a load, which
 # it removes (eco.removed.txt of the ECO stage, the same list in the same
-# order). Fill cells are not in sign-off's comparison, and the project's own
-# check compares them with the start.
+# order), and the clock tree's new leaves with the new registers on them.
+# Fill cells are not in sign-off's comparison, and the project's own check
+# compares them with the start.
 [frozen]
 start = "build/flow/sunfish_trk_repairs/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -190,8 +191,12 @@ except = [
     "rebuffer14567",
     "rebuffer15534",
     "rebuffer14522",
+    "cwrite_clock_leaf_*",
+    "u_feeder.write_pending*",
+    "u_feeder.write_address*",
+    "u_feeder.write_select*",
 ]
-reason = "the code SRAM writes' functional ECO: dead cells of the old cones removed"
+reason = "the code SRAM writes' functional ECO: dead cells of the old cones removed, new clock leaves and their new flops"
 
 # The ECO's own targets. The patch is 214 cells (cones.rpt of the ECO stage),
 # so at most 428 cells may be added, fill left out; no start cell moves, and
