@@ -10,10 +10,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels from a clean checkout and
-gathers them in ``build/handoff/``. The block's views are those of the
-repaired block: release 1.2.2's routed block with the record number added by
-a functional ECO (release 1.3), and two repairs added by a second one. The
-tile's are release 1.2.2's. A later run redoes only what is missing
+gathers them in ``build/handoff/``. The block's views are release 1.2.2's
+routed block with three functional ECOs on it: the record number (release
+1.3), two repairs, and code SRAM writes that a reset decides by one register
+bit. The tile's are release 1.2.2's. A later run redoes only what is missing
 or out of date. Once the layout is built, the folder can be deleted and
 written again in seconds. Nothing in the folder is kept in the repository.
 
@@ -63,8 +63,8 @@ the west edge, the measurement port is on the east edge, and the ring,
 clocks, resets and scan ports are on the south edge. The block routes
 signals on Metal1 to Metal5. Every pin is a Metal2 or Metal3 rectangle on
 the die's edge, as the LEF gives it (figures from ``make handoff`` on the
-repaired block of R33, in um from the lower left corner; neither ECO changed
-the LEF, and they are those of R24, release 1.2):
+changed block of R35, in um from the lower left corner; no ECO changed the
+LEF, and they are those of R24, release 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +122,8 @@ at y = 53.07 + 50k um and VDD at y = 78.07 + 50k um (from the top's
 floorplan of runs R22 to R24, which did not change it). The chip's grid must join
 every TopMetal2 strap at both ends, which is how sign-off feeds the block.
 The block's own static IR drop is 0.66% (VDD) and 0.52% (VSS) in run R28,
-and the same in the changed blocks of release 1.3 (R30) and of the repairs
-(R33), the six tiles' current included, against the 1.5% a rail that the block is allowed, and the
+and the same in the changed blocks of release 1.3 (R30), of the repairs
+(R33) and of the code SRAM writes (R35), the six tiles' current included, against the 1.5% a rail that the block is allowed, and the
 chip's grid must keep its own share to 1.5%.
 
 Antennas
@@ -147,7 +147,8 @@ example ``dump_in[28]``), 90 to 105 um from their pins, at Metal3 ratios of
 389 and 511 against 200, where the kit's own deck and sign-off passed. The
 tile now has an antenna diode beside each input pin but the clock, and on
 the blocks of runs R23, R25 and R28 and on the changed blocks of release 1.3
-(R30) and of the repairs (R33) the same deck reports no marker. The
+(R30), of the repairs (R33) and of the code SRAM writes (R35) the same deck
+reports no marker. The
 block's layout reads the SRAMs' LEF with the gate area of every input on its
 pin's own layer, since the kit gives the gate area of address inputs 2 and
 3 one layer above their Metal2 pins and sign-off's check counts it from the
@@ -165,7 +166,8 @@ squares between each pair of straps. The block's own fill stays outside the
 tiles and the SRAMs. Densities after fill, from sign-off's density deck
 (tile: run R24, the release run of 1.2; block: run R29, the release run of
 1.2.2, which the changed block of release 1.3 matches to 0.1% on every layer
-in R31; the repaired block passed the same rules in R33):
+in R31; the repaired block and the code SRAM writes' block passed the same
+rules in R33 and R35):
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +202,8 @@ included, and the kit's extra rules. Sign-off's release bars leave the extra
 rules out for designs of over 10,000 cells, so they were run on the block
 apart: on release 1.2's GDS (run R26), in the whole run of R25, and on the
 block of release 1.2.2 (run R28b) and on the changed blocks of release 1.3
-(R31) and of the repairs (R33), with no counted marker. On release 1.2's GDS the
+(R31), of the repairs (R33) and of the code SRAM writes (R35), with no
+counted marker. On release 1.2's GDS the
 kit's files held 32 ``M3.d`` markers (Metal3 area at least 0.144 um2)
 3.3 um inside the tiles' east edges, which sign-off does not count, since
 the tiles are black boxes there: in the block's GDS these
@@ -217,9 +220,9 @@ so the chip's clock tree must give the neighbours the same insertion delay
 as this block. The table gives it from each clock port, as the mean arrival
 at the registers that launch or capture that clock's ports, and as the
 arrival at the register near the mean of all the top's registers from which
-the SDC files count their port delays (``make handoff`` on the repaired
-block of R33 at commit ``6448110``, with each corner's SPEF and the tile's
-view at that corner; release 1.3's differ by 1 ps at five places):
+the SDC files count their port delays (``make handoff`` on the changed block
+of R35 at commit ``2d5a750``, with each corner's SPEF and the tile's view at
+that corner; the repaired block's differ by 5 ps at most):
 
 .. list-table::
    :header-rows: 1
@@ -232,18 +235,18 @@ view at that corner; release 1.3's differ by 1 ps at five places):
    * - ``clk``
      - slow
      - 2.387
-     - 2.339 to 2.421
-     - 2.404
+     - 2.341 to 2.421
+     - 2.409
    * - ``clk``
      - typical
-     - 1.499
-     - 1.471 to 1.529
-     - 1.511
+     - 1.500
+     - 1.471 to 1.531
+     - 1.514
    * - ``clk``
      - fast
-     - 1.014
-     - 0.992 to 1.044
-     - 1.021
+     - 1.015
+     - 0.992 to 1.045
+     - 1.022
    * - ``ring_clk``
      - slow
      - 0.582
@@ -341,7 +344,7 @@ The block has 16 scan chains, selected by ``scan_en`` with ``test_mode`` at
 the top's ``clk`` registers and chain 15 through its ``ring_clk`` registers.
 In test mode the resets bypass their synchronizers, so shifting never resets
 a register, and every clock gate is open while ``scan_en`` is high. The
-chains of the routed block (run R33, the hand-off's figures) are:
+chains of the routed block (run R35, the hand-off's figures) are:
 
 .. list-table::
    :header-rows: 1
@@ -357,8 +360,8 @@ chains of the routed block (run R33, the hand-off's figures) are:
        ``u_tile_n``)
    * - 12
      - ``clk``
-     - 1,410
-     - the top's registers
+     - 1,425
+     - the top's registers, the code SRAM writes' 15 flops among them
    * - 13
      - ``clk``
      - 1,426
@@ -372,9 +375,10 @@ chains of the routed block (run R33, the hand-off's figures) are:
      - 137
      - the ring node
 
-The 16 chains hold 31,670 flops, every register of the block. Release
-1.2.2's chain 13 held 1,410 flops and its chains 31,654; the record number's
-ECO put its 16 new flops into chain 13. A pattern
+The 16 chains hold 31,685 flops, every register of the block. Release
+1.2.2's chains 12 and 13 held 1,410 flops each and its chains 31,654; the
+record number's ECO put its 16 new flops into chain 13, and the code SRAM
+writes' ECO its 15 into chain 12. A pattern
 shifted in on ``scan_in[i]`` appears on ``scan_out[i]`` after as many shift
 clocks as the chain holds flops; ``make own-scan`` shifts a random pattern
 through all 16 chains of the routed netlists.

@@ -13,6 +13,20 @@ sunfish_trk,setup_slack_ns,0.375742
 sunfish_trk,synth_cells,20553
 sunfish_trk,timed_endpoints,26770
 sunfish_trk,wire_length_um,2.87474e+06
+sunfish_trk_code_write,bench_loop_close_cycles,34
+sunfish_trk_code_write,cell_area_um2,525122
+sunfish_trk_code_write,core_area_um2,6.8355e+06
+sunfish_trk_code_write,die_area_um2,6.90492e+06
+sunfish_trk_code_write,excepted_endpoints,232
+sunfish_trk_code_write,exceptions,16
+sunfish_trk_code_write,hold_slack_ns,0.077175
+sunfish_trk_code_write,max_delays_ns,67.352
+sunfish_trk_code_write,period_ns,7.352
+sunfish_trk_code_write,power_mw,267.274
+sunfish_trk_code_write,setup_slack_ns,0.389142
+sunfish_trk_code_write,synth_cells,20640
+sunfish_trk_code_write,timed_endpoints,26768
+sunfish_trk_code_write,wire_length_um,2.94776e+06
 sunfish_trk_record_number,bench_loop_close_cycles,34
 sunfish_trk_record_number,cell_area_um2,519739
 sunfish_trk_record_number,core_area_um2,6.8355e+06
