@@ -188,5 +188,5 @@ Against the repaired block
 
 The wire grows by 59 mm, 2%: ``write_pending`` reaches the 64 muxes beside
 ``code_data`` across the register file's strip, and the held address runs to
-the six SRAMs beside the read address. Not run here: ``make signoff`` from a
-clean clone.
+the six SRAMs beside the read address. ``make signoff`` from a clean clone
+built the same files and passed again (R36).
