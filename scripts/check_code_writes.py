@@ -25,7 +25,6 @@
 import argparse
 import itertools
 import sys
-import time
 from pathlib import Path
 
 sys.dont_write_bytecode = True
@@ -390,19 +389,7 @@ def main():
     parser.add_argument('--clock-pins', nargs='+', default=['A_CLK', 'A_BIST_CLK'])
     args = parser.parse_args()
 
-    started = time.time()
-    try:
-        lines, verdict = check(args)
-    except Exception as error:
-        lines, verdict = [], 'FAIL code_writes: the check could not run on %s: %s: %s' % (
-            args.netlist, type(error).__name__, error)
-    verdict += ' (%.1f s)' % (time.time() - started)
-    for line in lines:
-        print(line)
-    print(verdict)
-    with open(args.result, 'w') as result:
-        result.write(verdict + '\n')
-    return 0 if verdict.startswith('PASS') else 1
+    return base.run(check, args, 'code_writes')
 
 
 if __name__ == '__main__':

@@ -583,6 +583,24 @@ def summary(counts):
                      if counts.get(kind) or kind in ('live', 'flop', 'constant'))
 
 
+def run(check, args, name):
+    """Run a check on args.netlist, print its lines and verdict, and write the
+    verdict to args.result; a check that cannot run fails."""
+    started = time.time()
+    try:
+        lines, verdict = check(args)
+    except Exception as error:
+        lines, verdict = [], 'FAIL %s: the check could not run on %s: %s: %s' % (
+            name, args.netlist, type(error).__name__, error)
+    verdict += ' (%.1f s)' % (time.time() - started)
+    for line in lines:
+        print(line)
+    print(verdict)
+    with open(args.result, 'w') as result:
+        result.write(verdict + '\n')
+    return 0 if verdict.startswith('PASS') else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('--netlist', required=True, help='flat gate netlist of the top')
@@ -594,19 +612,7 @@ def main():
     parser.add_argument('--clock-pins', nargs='+', default=['A_CLK', 'B_CLK'])
     args = parser.parse_args()
 
-    started = time.time()
-    try:
-        lines, verdict = check(args)
-    except Exception as error:
-        lines, verdict = [], 'FAIL sram_inputs: the check could not run on %s: %s: %s' % (
-            args.netlist, type(error).__name__, error)
-    verdict += ' (%.1f s)' % (time.time() - started)
-    for line in lines:
-        print(line)
-    print(verdict)
-    with open(args.result, 'w') as result:
-        result.write(verdict + '\n')
-    return 0 if verdict.startswith('PASS') else 1
+    return run(check, args, 'sram_inputs')
 
 
 if __name__ == '__main__':
