@@ -461,6 +461,7 @@ ci-flow: $(B)/trk_tile/place.def
 	$(call check_floorplan,trk_tile,flow/trk_tile/setup.tcl)
 	$(MAKE) check-floorplan-selftest equiv-tile-placed
 include scripts/checks.mk
+include eco/common.mk
 include eco/layout_rules.mk
 include eco/record_number/record_number.mk
 include eco/repairs/repairs.mk

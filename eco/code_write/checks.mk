@@ -103,36 +103,17 @@ code-write-reset-selftest: code-write-source
 	grep -q '^PASS' $$folder/result
 
 code-write-checks:
-	@mkdir -p $(ECO_CW_CHECKS); \
-	for check in $(ECO_CW_OWN); do rm -f $(ECO_CW_CHECKS)/$$check/result; \
-		$(MAKE) --no-print-directory code-write-own-$$check > $(ECO_CW_CHECKS)/$$check.log 2>&1; done; \
-	for check in $(ECO_CW_OWN); do \
-		if [ -f $(ECO_CW_CHECKS)/$$check/result ]; then cat $(ECO_CW_CHECKS)/$$check/result; \
-		else echo "FAIL $$check did not run, see $(ECO_CW_CHECKS)/$$check.log"; fi; \
-	done | tee $(ECO_CW_CHECKS)/eco_summary.txt; \
-	! grep -qv "^PASS" $(ECO_CW_CHECKS)/eco_summary.txt
+	$(call eco_own_checks,$(ECO_CW_CHECKS),$(ECO_CW_OWN),code-write-own-)
 
 own-checks-code-write:
-	@mkdir -p $(ECO_CW_CHECKS)
-	@failed=0; \
-	$(MAKE) --no-print-directory own-checks CHECKS=$(ECO_CW_CHECKS) OWN_DIR_sunfish_trk=$(ECO_CW_OUT) || failed=1; \
-	$(MAKE) --no-print-directory code-write-checks || failed=1; \
-	exit $$failed
+	$(call eco_block_checks,$(ECO_CW_CHECKS),$(ECO_CW_OUT),code-write-checks)
 
 # Each of the ECO's own checks must fail on its bad input: the start check on
 # another GDS, the fill check on the layout with one fill cell taken out, the
 # exception check on a frozen table that lacks one removed cell, and the code
 # SRAM write check on the repaired block and on its own small case
 code-write-checks-selftest: code-write-start-selftest code-writes-selftest
-	@mkdir -p $(ECO_CW_CHECKS)/selftest
-	@awk '/^    - FILLER_0_0 / { next } { print }' $(ECO_CW_OUT)/final.def > $(ECO_CW_CHECKS)/selftest/fill_gone.def
-	@$(PYTHON) scripts/eco_fill.py --start $(ECO_CW_START)/final.def --eco $(ECO_CW_CHECKS)/selftest/fill_gone.def \
-		--lef $(CELL_LEF) --result $(ECO_CW_CHECKS)/selftest/fill.result > $(ECO_CW_CHECKS)/selftest/fill.log 2>&1; \
-	scripts/expect_failure.sh eco_fill $$? $(ECO_CW_CHECKS)/selftest/fill.log "fill FILLER_0_0 .* is gone, and no new cell stands on it"
-	@removed=$$(sed -n 2p $(ECO_CW_OUT)/eco.removed.txt | cut -f1); \
-	grep -v "^    \"$$removed\",$$" signoff/sunfish_trk_code_write.toml > $(ECO_CW_CHECKS)/selftest/except.toml; \
-	$(call code_write_except,$(ECO_CW_CHECKS)/selftest/except.toml,$(ECO_CW_CHECKS)/selftest/except.result) > $(ECO_CW_CHECKS)/selftest/except.log 2>&1; \
-	scripts/expect_failure.sh eco_except $$? $(ECO_CW_CHECKS)/selftest/except.log "removed, not in frozen.except"
+	$(call eco_layout_selftest,$(ECO_CW_CHECKS),$(ECO_CW_OUT),$(ECO_CW_START),signoff/sunfish_trk_code_write.toml)
 
 # Pictures of the changed block, whole and round its new cells
 code-write-pictures: $(ECO_CW_OUT)/final.def

@@ -15,14 +15,7 @@ $(ECO_CW_SRC)/source.stamp: FORCE
 	$(call stamp,$(ECO_RN_BASE) $(ECO_CW_PATCHES))
 
 $(ECO_CW_SRC)/source.done: $(ECO_CW_SRC)/source.stamp
-	rm -rf $(ECO_CW_SRC)/rtl $(ECO_CW_SRC)/model $(ECO_CW_SRC)/tb
-	cp -r rtl model tb $(ECO_CW_SRC)/
-	@for file in $(ECO_CW_PATCHES); do \
-		echo "applying $$file"; \
-		patch -p1 --forward --batch --no-backup-if-mismatch -d $(ECO_CW_SRC) < $$file || exit 1; \
-	done
-	@! find $(ECO_CW_SRC) -name '*.rej' -o -name '*.orig' | grep . || { echo "a patch left rejects"; exit 1; }
-	@touch $@
+	$(call eco_source_copy,$(ECO_CW_SRC),$(ECO_CW_PATCHES))
 
 code-write-source: $(ECO_CW_SRC)/source.done
 

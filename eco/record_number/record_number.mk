@@ -18,14 +18,7 @@ $(ECO_RN_SRC)/source.stamp: FORCE
 	$(call stamp,$(ECO_RN_BASE) $(ECO_RN_PATCHES))
 
 $(ECO_RN_SRC)/source.done: $(ECO_RN_SRC)/source.stamp
-	rm -rf $(ECO_RN_SRC)/rtl $(ECO_RN_SRC)/model $(ECO_RN_SRC)/tb
-	cp -r rtl model tb $(ECO_RN_SRC)/
-	@for file in $(ECO_RN_PATCHES); do \
-		echo "applying $$file"; \
-		patch -p1 --forward --batch --no-backup-if-mismatch -d $(ECO_RN_SRC) < $$file || exit 1; \
-	done
-	@! find $(ECO_RN_SRC) -name '*.rej' -o -name '*.orig' | grep . || { echo "a patch left rejects"; exit 1; }
-	@touch $@
+	$(call eco_source_copy,$(ECO_RN_SRC),$(ECO_RN_PATCHES))
 
 eco-source: $(ECO_RN_SRC)/source.done
 
@@ -121,33 +114,16 @@ eco-own-wrap: eco-source
 	$(call eco_wrap,wrap,$(ECO_RN_OUT)/final.v)
 
 eco-checks:
-	@for check in $(ECO_RN_OWN); do rm -f $(ECO_RN_CHECKS)/$$check/result; \
-		$(MAKE) --no-print-directory eco-own-$$check > $(ECO_RN_CHECKS)/$$check.log 2>&1; done; \
-	for check in $(ECO_RN_OWN); do \
-		if [ -f $(ECO_RN_CHECKS)/$$check/result ]; then cat $(ECO_RN_CHECKS)/$$check/result; \
-		else echo "FAIL $$check did not run, see $(ECO_RN_CHECKS)/$$check.log"; fi; \
-	done | tee $(ECO_RN_CHECKS)/eco_summary.txt; \
-	! grep -qv "^PASS" $(ECO_RN_CHECKS)/eco_summary.txt
+	$(call eco_own_checks,$(ECO_RN_CHECKS),$(ECO_RN_OWN),eco-own-)
 
 own-checks-record-number:
-	@mkdir -p $(ECO_RN_CHECKS)
-	@failed=0; \
-	$(MAKE) --no-print-directory own-checks CHECKS=$(ECO_RN_CHECKS) OWN_DIR_sunfish_trk=$(ECO_RN_OUT) || failed=1; \
-	$(MAKE) --no-print-directory eco-checks || failed=1; \
-	exit $$failed
+	$(call eco_block_checks,$(ECO_RN_CHECKS),$(ECO_RN_OUT),eco-checks)
 
 # Each of the ECO's checks must fail on its bad input: the layout with one
 # fill cell taken out far from the new cells, and a frozen table that lacks
 # one removed cell
 eco-checks-selftest: eco-start-selftest
-	@mkdir -p $(ECO_RN_CHECKS)/selftest
-	@awk '/^    - FILLER_0_0 / { next } { print }' $(ECO_RN_OUT)/final.def > $(ECO_RN_CHECKS)/selftest/fill_gone.def
-	@$(call eco_fill,$(ECO_RN_CHECKS)/selftest/fill_gone.def,$(ECO_RN_CHECKS)/selftest/fill.result) > $(ECO_RN_CHECKS)/selftest/fill.log 2>&1; \
-	scripts/expect_failure.sh eco_fill $$? $(ECO_RN_CHECKS)/selftest/fill.log "fill FILLER_0_0 .* is gone, and no new cell stands on it"
-	@removed=$$(sed -n 2p $(ECO_RN_OUT)/eco.removed.txt | cut -f1); \
-	grep -v "^    \"$$removed\",$$" signoff/sunfish_trk_record_number.toml > $(ECO_RN_CHECKS)/selftest/except.toml; \
-	$(call eco_except,$(ECO_RN_CHECKS)/selftest/except.toml,$(ECO_RN_CHECKS)/selftest/except.result) > $(ECO_RN_CHECKS)/selftest/except.log 2>&1; \
-	scripts/expect_failure.sh eco_except $$? $(ECO_RN_CHECKS)/selftest/except.log "removed, not in frozen.except"
+	$(call eco_layout_selftest,$(ECO_RN_CHECKS),$(ECO_RN_OUT),$(ECO_RN_START),signoff/sunfish_trk_record_number.toml)
 
 # Pictures of the changed block, whole and round its new cells
 .PHONY: eco-pictures

@@ -15,14 +15,7 @@ $(ECO_RP_SRC)/source.stamp: FORCE
 	$(call stamp,$(ECO_RN_BASE) $(ECO_RP_PATCHES))
 
 $(ECO_RP_SRC)/source.done: $(ECO_RP_SRC)/source.stamp
-	rm -rf $(ECO_RP_SRC)/rtl $(ECO_RP_SRC)/model $(ECO_RP_SRC)/tb
-	cp -r rtl model tb $(ECO_RP_SRC)/
-	@for file in $(ECO_RP_PATCHES); do \
-		echo "applying $$file"; \
-		patch -p1 --forward --batch --no-backup-if-mismatch -d $(ECO_RP_SRC) < $$file || exit 1; \
-	done
-	@! find $(ECO_RP_SRC) -name '*.rej' -o -name '*.orig' | grep . || { echo "a patch left rejects"; exit 1; }
-	@touch $@
+	$(call eco_source_copy,$(ECO_RP_SRC),$(ECO_RP_PATCHES))
 
 repairs-source: $(ECO_RP_SRC)/source.done
 
@@ -143,36 +136,17 @@ repairs-own-commands_dp3: repairs-source
 	@$(call repairs_commands,$(ECO_RP_CHECKS)/commands_dp3,$(ECO_RP_SRC)/rtl,3)
 
 repairs-checks:
-	@mkdir -p $(ECO_RP_CHECKS); \
-	for check in $(ECO_RP_OWN); do rm -f $(ECO_RP_CHECKS)/$$check/result; \
-		$(MAKE) --no-print-directory repairs-own-$$check > $(ECO_RP_CHECKS)/$$check.log 2>&1; done; \
-	for check in $(ECO_RP_OWN); do \
-		if [ -f $(ECO_RP_CHECKS)/$$check/result ]; then cat $(ECO_RP_CHECKS)/$$check/result; \
-		else echo "FAIL $$check did not run, see $(ECO_RP_CHECKS)/$$check.log"; fi; \
-	done | tee $(ECO_RP_CHECKS)/eco_summary.txt; \
-	! grep -qv "^PASS" $(ECO_RP_CHECKS)/eco_summary.txt
+	$(call eco_own_checks,$(ECO_RP_CHECKS),$(ECO_RP_OWN),repairs-own-)
 
 own-checks-repairs:
-	@mkdir -p $(ECO_RP_CHECKS)
-	@failed=0; \
-	$(MAKE) --no-print-directory own-checks CHECKS=$(ECO_RP_CHECKS) OWN_DIR_sunfish_trk=$(ECO_RP_OUT) || failed=1; \
-	$(MAKE) --no-print-directory repairs-checks || failed=1; \
-	exit $$failed
+	$(call eco_block_checks,$(ECO_RP_CHECKS),$(ECO_RP_OUT),repairs-checks)
 
 # Each of the ECO's own checks must fail on its bad input: the start check on
 # another GDS, the fill check on the layout with one fill cell taken out, the
 # exception check on a frozen table that lacks one removed cell, and the SRAM
 # input check on release 1.3's netlist
 repairs-checks-selftest: repairs-start-selftest repairs-sram-inputs-selftest
-	@mkdir -p $(ECO_RP_CHECKS)/selftest
-	@awk '/^    - FILLER_0_0 / { next } { print }' $(ECO_RP_OUT)/final.def > $(ECO_RP_CHECKS)/selftest/fill_gone.def
-	@$(PYTHON) scripts/eco_fill.py --start $(ECO_RP_START)/final.def --eco $(ECO_RP_CHECKS)/selftest/fill_gone.def \
-		--lef $(CELL_LEF) --result $(ECO_RP_CHECKS)/selftest/fill.result > $(ECO_RP_CHECKS)/selftest/fill.log 2>&1; \
-	scripts/expect_failure.sh eco_fill $$? $(ECO_RP_CHECKS)/selftest/fill.log "fill FILLER_0_0 .* is gone, and no new cell stands on it"
-	@removed=$$(sed -n 2p $(ECO_RP_OUT)/eco.removed.txt | cut -f1); \
-	grep -v "^    \"$$removed\",$$" signoff/sunfish_trk_repairs.toml > $(ECO_RP_CHECKS)/selftest/except.toml; \
-	$(call repairs_except,$(ECO_RP_CHECKS)/selftest/except.toml,$(ECO_RP_CHECKS)/selftest/except.result) > $(ECO_RP_CHECKS)/selftest/except.log 2>&1; \
-	scripts/expect_failure.sh eco_except $$? $(ECO_RP_CHECKS)/selftest/except.log "removed, not in frozen.except"
+	$(call eco_layout_selftest,$(ECO_RP_CHECKS),$(ECO_RP_OUT),$(ECO_RP_START),signoff/sunfish_trk_repairs.toml)
 
 # Pictures of the changed block, whole and round its new cells
 .PHONY: repairs-pictures
