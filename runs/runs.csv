@@ -119,6 +119,8 @@ R32,sunfish_trk_record_number,1,bd4a659+eco,signoff,0.376,0.000,0.077,,0,519739,
 R33,sunfish_trk_repairs,1,bd4a659+eco,signoff,0.375,0.000,0.077,,0,521498,28418,"repairs ECO on release 1.3's routed block: 207 patch cells, 214 added, 10 removed, 0 moved; whole run with --record: SIGNOFF PASS sunfish_trk_repairs, 31 passed; own checks pass; strict antenna deck no marker"
 R34,trk_tile,1,bd4a659,signoff,0.735,0.000,0.039,,0,393892,14780,"make signoff from a clean clone (6448110, after 2aac4a3): SIGNOFF PASS, 29 passed; GDS that of releases 1.2.2 and 1.3"
 R34,sunfish_trk_repairs,1,bd4a659+eco,signoff,0.375,0.000,0.077,,0,521498,28418,"make signoff from a clean clone (6448110): SIGNOFF PASS sunfish_trk_repairs, 32 passed, record included; GDS, DEF and netlist equal to R33's; own checks pass"
+R35a,sunfish_trk_code_write,1,bd4a659+eco,eco,-1.038,,0.071,,,,,"first plan (flat timing, own check): write data in 64 new feeder registers and the grant held for write_pending; 473 patch cells, 1036 added, 458 removed; new registers wired to the block reset by the ECO stage (fixed since); worst path a queue pointer to sram_enable[0]; dropped"
+R35b,sunfish_trk_code_write,1,bd4a659+eco,eco,-1.230,,0.071,,,,,"second plan (flat timing, own check): grant as before, write data still in new registers; 316 patch cells, 744 added, 331 removed; old read-path cells loaded by the new cones; dropped (a third, 313 patch cells, was not taken further)"
 R35,sunfish_trk_code_write,1,bd4a659+eco,signoff,0.389,0.000,0.077,,0,525122,28660,"code SRAM writes ECO on the repaired block: 214 patch cells, 289 added, 47 removed, 0 moved; first whole run failed frozen (new clock leaves and flops not named) and record; whole run with --record at 2d5a750: SIGNOFF PASS sunfish_trk_code_write, 31 passed; own checks pass; strict antenna deck no marker"
 R36,trk_tile,1,bd4a659,signoff,0.735,0.000,0.039,,0,393892,14780,"make signoff from a clean clone (9b079b1): SIGNOFF PASS, 29 passed; GDS that of releases 1.2.2 and 1.3"
 R36,sunfish_trk_code_write,1,bd4a659+eco,signoff,0.389,0.000,0.077,,0,525122,28660,"make signoff from a clean clone (9b079b1): SIGNOFF PASS sunfish_trk_code_write, 32 passed, record included; GDS, DEF and netlist equal to R35's; own checks pass"
